@@ -296,6 +296,8 @@ module fkh_bank
   assign clear_done = ~clearing;
 
   // queue bound
+`ifndef SYNTHESIS
   assert property (@(posedge clk) disable iff (rst) request_valid |-> (write_pointer - issue_pointer) != 3'd4);
+`endif
 
 endmodule

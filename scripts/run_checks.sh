@@ -27,11 +27,10 @@ for doc in doc/*.rst model/README.rst; do
   check "rst_$(basename "$doc" .rst)" python3 -m docutils --halt=2 --report=2 "$doc" /dev/null
 done
 
-# units written so far
-for unit in fkh_gather fkh_normalize fkh_toeplitz fkh_bank fkh_sync fkh_clock_gate fkh_bank_sram fkh_key_sram; do
-  check "lint_$unit" verilator --lint-only -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
-    rtl/fkh_pkg.sv rtl/fkh_clock_gate.sv rtl/fkh_bank_sram.sv rtl/fkh_key_sram.sv models/*.v "rtl/$unit.sv" --top-module "$unit"
-done
+# rtl lint, whole design
+rtl_files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+check lint_fkh verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-MULTIDRIVEN \
+  $rtl_files models/*.v --top-module fkh
 
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0
