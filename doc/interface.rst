@@ -757,7 +757,7 @@ Latency
 -------
 
 A descriptor accepted at edge ``t`` has its result offered with ``res_valid``
-high at edge ``t+10`` when it meets no bank contention, and the
+high at edge ``t+11`` when it meets no bank contention, and the
 specification's limit is 13 cycles. The latency figure is counted from the
 acceptance edge to the first edge at which ``res_valid`` is seen high for that
 result. A configuration descriptor first waits in the input stage until the

@@ -60,30 +60,37 @@ descriptor is accepted at the end of cycle 0. The stages up to D never stall.
    * - 5
      - D
      - hash word and slot data written to the sixth key SRAM, dispatch by
-       bank credit, request captured at the bank
-     - middle to north
+       bank credit into the request register
+     - middle of the south band
    * - 6
+     - Q
+     - request captured in the bank's request queue
+     - bank channel
+   * - 7
      - I
      - bank issue, SRAM address sampled
      - bank channel
-   * - 7
+   * - 8
      - R
      - 128-bit read register
      - bank channel
-   * - 8
+   * - 9
      - C
      - way compare, write-back word, result captured at the retire unit
      - bank channel to south-east
-   * - 9
+   * - 10
      - O
      - head result joined with its prefetched key and hash in the output
        register
      - south-east strip
 
-``res_valid`` is high in cycle 10, so the latency without contention is 10
-cycles. A dispatch queue that filled during a credit stall adds up to two
-cycles, so one more register stage across the block still fits the
-specification's limit of 13.
+``res_valid`` is high in cycle 11, so the latency without contention is 11
+cycles against the specification's limit of 13. The request register at D
+gives the wide request bus a whole cycle to cross from the dispatch logic in
+the south band to the bank channels along the north edge, and it lets each
+bank gate its request capture on a registered flag. That stage is the one
+extra register stage across the block that the latency limit allows. A
+dispatch queue that filled during a credit stall adds up to two cycles more.
 
 ``desc_ready`` is driven by a flop. Its next value accounts for the transfer
 and the retirement at the current edge. It is raised only when the bank clear
@@ -223,6 +230,14 @@ with ``desc_ready`` low meanwhile. Every earlier descriptor has then used the
 old secret, table and epoch, and every later one uses the new values. A
 secret or table readback copies the value into the readback register at that
 moment. A second such readback waits in IN until the first has retired.
+
+A READ_ENTRY descriptor does not wait in IN. It is bank work like a lookup,
+so the bank's in-order queue already places it after every earlier request
+to its bucket and before every later one. From IN to D it carries its bucket
+and way in the handle field of the stage tag and its bank in the state field,
+and dispatch sends it to that bank with the way in the low signature bits.
+Malformed descriptors and the other configuration kinds are not bank work.
+They take no credit, and their done bit alone lets them retire.
 
 A table entry can be changed while lookups to its old bank are queued. Those
 lookups finish in the old bank, because the bank number was fixed at H2.
@@ -500,9 +515,9 @@ Budgets
        20,000 (planned estimate). The first synthesis sets ``NUM_BANKS``.
      - about 50,000
    * - latency
-     - 10 stages from acceptance to ``res_valid``, up to two more after a
+     - 11 stages from acceptance to ``res_valid``, up to two more after a
        credit stall
-     - 10 planned, 13 allowed
+     - 11 planned, 13 allowed
    * - sustained rate
      - random flows over eight banks, and one flow limited by the bucket
        hazard
