@@ -22,7 +22,7 @@ therefore be sequential. The sections below define what one descriptor does
 on its own, and `Requests that meet`_ lists the cases in which the rule
 decides between two possible orders.
 
-``NUM_BANKS`` is a parameter of the package. It is 8 in the planned build, and
+``NUM_BANKS`` is a parameter of the package. It is 6 in this build, and
 6 to 8 are allowed. Every other size in this document is fixed.
 
 
@@ -652,8 +652,8 @@ not affected.
    * - 9 to 15
      - always
 
-With ``NUM_BANKS`` at 8, no 3-bit table entry is out of range, but READ_ENTRY
-banks 8 to 15 are.
+With ``NUM_BANKS`` at 6, table entries 6 and 7 and READ_ENTRY banks 6 to 15
+are out of range.
 
 
 Requests that meet
@@ -780,7 +780,7 @@ Rates
 -----
 
 The peak rate is one descriptor per cycle. The specification's sustained
-targets, with ``NUM_BANKS`` at 8 and ``res_ready`` held high, are at least
+targets, with ``NUM_BANKS`` at 6 and ``res_ready`` held high, are at least
 0.85 keys per cycle on uniformly random flows and exactly one key every four
 cycles on a single flow. The single-flow rate is measured between two
 retirements in steady state over at least 64 results. The sustained random

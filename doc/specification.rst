@@ -15,10 +15,13 @@ descriptor order. It is hardened in ASAP7 as one flat block, with top module
 Ports, formats, status codes and the visible behaviour are defined in the
 Titmouse-FKH interface. This document describes how the slice meets them.
 
-``NUM_BANKS`` is set in ``fkh_pkg``. It is 8 in the planned build, and 6 to 8
-are allowed after trial synthesis. The sustained rate scales with it. Every
-cell count and cell area below is a planned estimate until the first
-synthesis.
+``NUM_BANKS`` is set in ``fkh_pkg``. Eight banks were planned and 6 to 8 are
+allowed after trial synthesis. The first synthesis of the complete RTL gave
+66,790 instances at eight banks, 64,026 at seven and 60,458 at six, all above
+the planned 50,000, so ``NUM_BANKS`` is 6, the count nearest the plan. The
+corrected planned size is about 60,500 instances after synthesis, with six
+banks and six key SRAMs. The sustained rate scales with the bank count, and
+six banks still exceed the specification's 0.85 keys per cycle.
 
 
 Pipeline
@@ -214,9 +217,9 @@ made within one cycle, because a late decision would let a stale read pass a
 write-back.
 
 These rules give one flow one key every four cycles (read, read register,
-compare, write-back), and a bank sustains half a lookup per cycle. With eight
-banks and uniform table entries, each bank is offered 0.125 lookups per cycle
-at full load.
+compare, write-back), and a bank sustains half a lookup per cycle. With six
+banks and near-uniform table entries (22 or 21 of the 128 entries each),
+each bank is offered about 0.17 lookups per cycle at full load.
 
 The results of one bank leave it in request order. The retire unit takes the
 head slot's result from the queue of the bank that the slot records. The
@@ -352,31 +355,33 @@ excluded) and macros over the core area. The first estimate is:
 
    * - item
      - area
-   * - eight banks, 16.72 x 84 um
-     - 11,236 um2
+   * - six banks, 16.72 x 84 um
+     - 8,427 um2
    * - six key SRAMs, 8.36 x 28 um
      - 1,404 um2
-   * - standard cells after routing (planned estimate)
-     - about 9,500 um2
+   * - standard cells after synthesis (first synthesis, six banks)
+     - 7,711 um2
+   * - standard cells after routing, with 8 to 24% growth
+     - about 8,300 to 9,600 um2
    * - total
-     - about 22,140 um2
+     - about 18,100 to 19,400 um2
 
-The cell estimate rests on about 11,000 scan flops at 0.36 um2, the hash near
-2,200 um2, and 8 to 24% growth from synthesis to routing. At 52% the core is
-about 42,580 um2, and at 1.6:1 its sides are about 261 x 163 um. The first
-synthesis checks the estimate, and the outline is fixed by the first full
-pass and frozen with the RTL.
+The Liberty areas of the macros are used as given (9,632 um2 for the twelve).
+At 52% the core is about 35,000 to 37,300 um2, and at 1.6:1 its sides are
+about 237 x 148 to 244 x 153 um. The trial floorplan derives its outline
+from the synthesized area in the same way. The outline is fixed by the first
+full pass and frozen with the RTL.
 
 Macros
 ------
 
-The banks sit in a row along the north edge as four mirrored pairs (R0 and
-MY), banks 0 to 7 from west to east. The pins of each bank lie on one long
-edge, and each pair faces a 16 um channel. A pair is 16.72 + 16 + 16.72 =
-49.44 um wide, so the row takes 197.8 um and leaves about 63 um of the core
-width. That remainder is split into five gaps of about 12.6 um, at both ends
-and between the pairs, which carry requests and results between the channels
-and the south band. The middle gap lies under the ``clk`` pin.
+The banks sit in a row along the north edge as mirrored pairs (R0 and MY),
+three pairs at six banks, banks 0 to 5 from west to east. The pins of each
+bank lie on one long edge, and each pair faces a 16 um channel. A pair is
+16.72 + 16 + 16.72 = 49.44 um wide, so the row takes 148.3 um and leaves
+about 90 um of a 238 um core width. That remainder is split into four gaps
+of about 22 um, at both ends and between the pairs, which carry requests and
+results between the channels and the south band.
 
 The channel holds each bank's queue, issue, read and compare logic. A bank's
 logic is estimated at about 600 flops (request queue, read register,
@@ -449,7 +454,7 @@ The SRAMs are counted at their full-load power in the IR run:
      - written and read every cycle
      - 1.0 mW
 
-With eight banks the macros draw 9.2 + 6.0 = 15.2 mW in the IR run.
+With six banks the macros draw 6.9 + 6.0 = 12.9 mW in the IR run.
 
 
 Power
@@ -511,15 +516,15 @@ Budgets
        typical-only model
      - 240 ps access, 55 ps setup and hold
    * - cells
-     - about 50,000 instances at eight banks, of which the hash is about
-       20,000 (planned estimate). The first synthesis sets ``NUM_BANKS``.
-     - about 50,000
+     - 60,458 instances at six banks after the first synthesis, of which the
+       hash is 25,186
+     - about 60,500 (corrected from 50,000)
    * - latency
      - 11 stages from acceptance to ``res_valid``, up to two more after a
        credit stall
      - 11 planned, 13 allowed
    * - sustained rate
-     - random flows over eight banks, and one flow limited by the bucket
+     - random flows over six banks, and one flow limited by the bucket
        hazard
      - at least 0.85 keys per cycle, and exactly 0.25 on one flow
 

@@ -1,7 +1,7 @@
 package fkh_pkg;
 
   // sizing
-  localparam int NUM_BANKS = 8;
+  localparam int NUM_BANKS = 6;
   localparam int BANK_W = 3;
   localparam int SLOTS = 64;
   localparam int SLOT_W = 6;
