@@ -60,6 +60,8 @@ module fkh_reorder
   logic                          fetched;
   logic                          head_work;
   logic [BANK_W-1:0]             head_bank;
+  logic                          done_head;
+  logic                          done_next;
 
   // key sram window
   logic [KEY_WORDS-1:0][63:0]    key_word;
@@ -215,15 +217,16 @@ module fkh_reorder
   // retirement in slot order
   // The slot words of the head are read ahead of its retirement. A slot is
   // read only once its done bit is registered, so the read never meets the
-  // write of the same word.
-  assign head_work = work[head];
-  assign head_bank = slot_bank[head];
+  // write of the same word. Its work bit and bank are final by then, so they
+  // are copied at the read, and retirement decides on registers alone.
   assign retire = fetched & room & (~head_work | outcome_ready[head_bank]);
   assign retire_credit = retire & head_work;
   assign retire_bank = head_bank;
   assign next_head = head + SLOT_W'(1);
   assign target = retire ? next_head : head;
-  assign fetch = done[target] & (retire | ~fetched);
+  assign done_head = done[head];
+  assign done_next = done[next_head];
+  assign fetch = retire ? done_next : (done_head & ~fetched);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -232,6 +235,13 @@ module fkh_reorder
     end else begin
       head <= target;
       fetched <= fetch | (fetched & ~retire);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch) begin
+      head_work <= retire ? work[next_head] : work[head];
+      head_bank <= retire ? slot_bank[next_head] : slot_bank[head];
     end
   end
 
