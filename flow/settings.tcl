@@ -4,6 +4,9 @@ set lib_dir $::env(LIB_DIR)
 set vt_libraries {LVT RVT SLVT}
 set sram_masters {fakeram_256x128 fakeregfile_64x64}
 set sram_derate 0.10
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap tag {L R SL} { string cat $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef }]
+set sram_lefs [lmap master $sram_masters { string cat $platform_dir/lef/$master.lef }]
 
 proc kit_liberty {corner {flavors {}}} {
   global lib_dir vt_libraries
@@ -36,22 +39,49 @@ set slvt_share_limit 0.35
 # floorplan
 set core_utilization 0.52
 set core_aspect 1.6
+set cell_growth 1.15
+set core_size {}
 set core_margin 2.16
+set macro_grid_x 0.432
+set macro_grid_y 2.16
 set place_site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set macro_halo {2.16 2.16}
 set bank_channel 16.0
 set key_channel 10.0
+set key_gap 8.64
+set key_east_margin 4.32
 set port_strip 20.0
 set pin_layer_south M5
 set pin_layer_north M5
 set pin_pitch 0.22
+set pin_corner 10.0
+set north_pin_pitch 0.144
+set pin_track_pitch 0.048
+set pin_track_offset 0.012
+
+# power grid
+set rail_pitch 0.54
+set strap_pitch 5.4
+set m7_pitch 21.6
+set m8_pitch 10.8
+set m9_pitch 10.8
+set m7_width 0.544
+set top_strap_width 1.6
+
+# scan
+set scan_masters {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
+set scan_enable_port scan_en
+set asynchronous_inputs {rst_n}
+set scan_chains 16
+set unscanned_flops 2
 
 # placement
 set place_density 0.60
+set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DLLx* DHLx*}
 set hold_margin_ps 10
-set setup_margin_ps 0
+set setup_margin_ps 20
 
 # routing layers
 set signal_layers {M2 M7}

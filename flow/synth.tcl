@@ -15,7 +15,9 @@ set dont_use {}
 foreach pattern $dont_use_cells { lappend dont_use -dont_use $pattern }
 
 # elaboration
-read_slang -j $::env(NUM_THREADS) --keep-hierarchy --top fkh -D SYNTHESIS {*}$::env(RTL_FILES)
+# Arrays are kept as registers, because register files written through per-entry clock gates
+# would otherwise become memories that memory_map cannot split by clock.
+read_slang -j $::env(NUM_THREADS) --keep-hierarchy --no-implicit-memories --top fkh -D SYNTHESIS {*}$::env(RTL_FILES)
 hierarchy -check -top fkh
 
 # generic synthesis, hierarchy kept for the unit report
@@ -57,8 +59,8 @@ opt_clean -purge
 check -assert -mapped
 tee -q -o $report_dir/synth_stat.txt stat {*}$liberty_args
 
-proc cell_names {selection} {
-  return [lmap path [split [string trim [tee -q -s result.string select -list $selection]] "\n"] {
+proc cell_names {args} {
+  return [lmap path [split [string trim [tee -q -s result.string select -list {*}$args]] "\n"] {
     string range $path 4 end
   }]
 }
@@ -68,6 +70,7 @@ proc tally {names} {
   set counts [dict create top 0]
   foreach unit $units { dict set counts $unit 0 }
   foreach name $names {
+    regsub {^\$flatten\\?} $name {} name
     set owner top
     foreach unit $units {
       if {[string first "$unit." $name] == 0} { set owner $unit; break }
@@ -78,8 +81,8 @@ proc tally {names} {
 }
 
 set all_cells [cell_names fkh/t:*]
-set flops [cell_names {fkh/t:DFF* fkh/t:SDF*}]
-set macros [cell_names {fkh/t:fakeram* fkh/t:fakeregfile*}]
+set flops [cell_names fkh/t:DFF* fkh/t:SDF*]
+set macros [cell_names fkh/t:fakeram* fkh/t:fakeregfile*]
 set gates [cell_names fkh/t:ICG*]
 set slvt [cell_names fkh/t:*_ASAP7_75t_SL]
 set cells_by_unit [tally $all_cells]

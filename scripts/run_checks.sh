@@ -1,8 +1,11 @@
 #!/usr/bin/env bash
-# checks that the current state of the repository supports; see README.md for what is still open
+# the project's test command: sign-off's function checks, lint, the own checks and the
+# flow through global placement; see README.md for what is still open
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
+export NUM_THREADS=${NUM_THREADS:-4}
+export PLATFORM_DIR=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 passed=0
 failed=0
 
@@ -19,11 +22,16 @@ check() {
   fi
 }
 
-# locked limits
-check lock signoff run signoff/fkh.toml --only lock --out build/signoff/ci_lock
+# a check of our own that must fail on its bad input
+fails() {
+  ! "$@"
+}
+
+# sign-off: lock, design, bench and mutants
+check signoff signoff run signoff/fkh.toml -j "$NUM_THREADS" --only lock,design,bench,mutants --out build/signoff/ci
 
 # documents
-for doc in doc/*.rst model/README.rst; do
+for doc in doc/*.rst model/README.rst runs/*.rst; do
   check "rst_$(basename "$doc" .rst)" python3 -m docutils --halt=2 --report=2 "$doc" /dev/null
 done
 
@@ -31,6 +39,23 @@ done
 rtl_files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 check lint_fkh verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-MULTIDRIVEN \
   $rtl_files models/*.v --top-module fkh
+
+# four-state reset simulation
+check xcheck scripts/xcheck.sh build/ci/xcheck
+
+# flow through global placement, early sign-off and the floorplan and scan targets
+export BUILD_DIR=build/ci/flow
+export LIB_DIR=$BUILD_DIR/lib
+check flow scripts/flow_ci.sh
+check floorplan_bad make check-floorplan-bad
+
+# own checks on their bad inputs
+check power_ratios_bad fails python3 scripts/power_ratios.py tests/cases/power_ratios_bad
+check idle_sram_bad fails python3 scripts/idle_sram.py tests/cases/idle_sram_bad.vcd
+check cell_shares env DB=$BUILD_DIR/3_1_place.odb openroad -exit -no_init scripts/cell_shares.tcl
+check cell_shares_bad_db env DB=$BUILD_DIR/3_1_place.odb BAD_DB=$BUILD_DIR/cell_shares_bad.odb \
+  openroad -exit -no_init tests/cases/cell_shares_bad.tcl
+check cell_shares_bad fails env DB=$BUILD_DIR/cell_shares_bad.odb openroad -exit -no_init scripts/cell_shares.tcl
 
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0

@@ -35,113 +35,118 @@ package fkh_model_pkg;
         model_bucket[bank][bucket] = '0;
   endfunction
 
-  function automatic logic [HASH_W-1:0] toeplitz(logic [KEY_W-1:0] key, logic [SECRET_W-1:0] secret);
-    logic [HASH_W-1:0] hash;
-    hash = '0;
-    for (int i = 0; i < KEY_W; i++)
-      if (key[KEY_W-1-i])
-        hash ^= secret[SECRET_W-1-i -: HASH_W];
-    return hash;
-  endfunction
+  // gather, normalize and hash rules, kept out of line to keep the compiled bench small
+  class flow_rules;
 
-  function automatic logic [7:0] window_byte(logic [DESC_W-1:0] desc, int index);
-    return desc[D_WINDOW + 8*index +: 8];
-  endfunction
+    static function logic [HASH_W-1:0] toeplitz(logic [KEY_W-1:0] key, logic [SECRET_W-1:0] secret);
+      logic [HASH_W-1:0] hash;
+      hash = '0;
+      for (int i = 0; i < KEY_W; i++)
+        if (key[KEY_W-1-i])
+          hash ^= secret[SECRET_W-1-i -: HASH_W];
+      return hash;
+    endfunction
 
-  function automatic logic [15:0] window_half(logic [DESC_W-1:0] desc, int index);
-    return {window_byte(desc, index), window_byte(desc, index + 1)};
-  endfunction
+    static function logic [7:0] window_byte(logic [DESC_W-1:0] desc, int index);
+      return desc[D_WINDOW + 8*index +: 8];
+    endfunction
 
-  function automatic logic is_echo(logic [7:0] protocol, logic [7:0] icmp_type);
-    if (protocol == PROTO_ICMP)
-      return icmp_type == 8'd0 || icmp_type == 8'd8;
-    if (protocol == PROTO_ICMPV6)
-      return icmp_type == 8'd128 || icmp_type == 8'd129;
-    return 1'b0;
-  endfunction
+    static function logic [15:0] window_half(logic [DESC_W-1:0] desc, int index);
+      return {window_byte(desc, index), window_byte(desc, index + 1)};
+    endfunction
 
-  // gather, normalize and hash one flow descriptor
-  function automatic flow_view_t flow_view(logic [DESC_W-1:0] desc, logic [SECRET_W-1:0] secret);
-    flow_view_t view;
-    int offset;
-    logic [143:0] endpoint_a;
-    logic [143:0] endpoint_b;
-    logic [127:0] lower_address;
-    logic [127:0] higher_address;
-    logic [15:0] lower_port;
-    logic [15:0] higher_port;
-    logic [31:0] spi;
+    static function logic is_echo(logic [7:0] protocol, logic [7:0] icmp_type);
+      if (protocol == PROTO_ICMP)
+        return icmp_type == 8'd0 || icmp_type == 8'd8;
+      if (protocol == PROTO_ICMPV6)
+        return icmp_type == 8'd128 || icmp_type == 8'd129;
+      return 1'b0;
+    endfunction
 
-    view.kind = desc[D_KIND +: 4];
-    view.version = desc[D_VERSION];
-    view.protocol = desc[D_PROTOCOL +: 8];
-    view.zone = desc[D_ZONE +: 16];
-    view.offset = desc[D_OFFSET +: 5];
-    view.handle = desc[D_HANDLE +: 13];
-    view.state = desc[D_STATE +: 3];
-    view.source_address = desc[D_SRC_ADDR +: 128];
-    view.destination_address = desc[D_DST_ADDR +: 128];
-    if (!view.version) begin
-      view.source_address[127:32] = '0;
-      view.destination_address[127:32] = '0;
-    end
-    offset = int'(view.offset);
+    // gather, normalize and hash one flow descriptor
+    static function flow_view_t flow_view(logic [DESC_W-1:0] desc, logic [SECRET_W-1:0] secret);
+      flow_view_t view;
+      int offset;
+      logic [143:0] endpoint_a;
+      logic [143:0] endpoint_b;
+      logic [127:0] lower_address;
+      logic [127:0] higher_address;
+      logic [15:0] lower_port;
+      logic [15:0] higher_port;
+      logic [31:0] spi;
 
-    // layer-4 fields
-    view.source_port = '0;
-    view.destination_port = '0;
-    view.malformed = 1'b0;
-    spi = '0;
-    case (view.protocol)
-      PROTO_TCP, PROTO_UDP, PROTO_SCTP: begin
-        if (offset > 28)
-          view.malformed = 1'b1;
-        else begin
-          view.source_port = window_half(desc, offset);
-          view.destination_port = window_half(desc, offset + 2);
-        end
+      view.kind = desc[D_KIND +: 4];
+      view.version = desc[D_VERSION];
+      view.protocol = desc[D_PROTOCOL +: 8];
+      view.zone = desc[D_ZONE +: 16];
+      view.offset = desc[D_OFFSET +: 5];
+      view.handle = desc[D_HANDLE +: 13];
+      view.state = desc[D_STATE +: 3];
+      view.source_address = desc[D_SRC_ADDR +: 128];
+      view.destination_address = desc[D_DST_ADDR +: 128];
+      if (!view.version) begin
+        view.source_address[127:32] = '0;
+        view.destination_address[127:32] = '0;
       end
-      PROTO_ICMP, PROTO_ICMPV6: begin
-        if (is_echo(view.protocol, window_byte(desc, offset))) begin
-          if (offset > 26)
+      offset = int'(view.offset);
+
+      // layer-4 fields
+      view.source_port = '0;
+      view.destination_port = '0;
+      view.malformed = 1'b0;
+      spi = '0;
+      case (view.protocol)
+        PROTO_TCP, PROTO_UDP, PROTO_SCTP: begin
+          if (offset > 28)
             view.malformed = 1'b1;
           else begin
-            view.source_port = window_half(desc, offset + 4);
-            view.destination_port = view.source_port;
+            view.source_port = window_half(desc, offset);
+            view.destination_port = window_half(desc, offset + 2);
           end
         end
-      end
-      PROTO_ESP: begin
-        if (offset > 28)
-          view.malformed = 1'b1;
-        else
-          spi = {window_half(desc, offset), window_half(desc, offset + 2)};
-      end
-      default: ;
-    endcase
-    if (view.kind == KIND_INSERT && view.state == 3'd0)
-      view.malformed = 1'b1;
+        PROTO_ICMP, PROTO_ICMPV6: begin
+          if (is_echo(view.protocol, window_byte(desc, offset))) begin
+            if (offset > 26)
+              view.malformed = 1'b1;
+            else begin
+              view.source_port = window_half(desc, offset + 4);
+              view.destination_port = view.source_port;
+            end
+          end
+        end
+        PROTO_ESP: begin
+          if (offset > 28)
+            view.malformed = 1'b1;
+          else
+            spi = {window_half(desc, offset), window_half(desc, offset + 2)};
+        end
+        default: ;
+      endcase
+      if (view.kind == KIND_INSERT && view.state == 3'd0)
+        view.malformed = 1'b1;
 
-    // endpoint order
-    endpoint_a = {view.source_address, view.source_port};
-    endpoint_b = {view.destination_address, view.destination_port};
-    if (view.protocol == PROTO_ESP) begin
-      lower_address = (view.source_address <= view.destination_address) ? view.source_address : view.destination_address;
-      higher_address = (view.source_address <= view.destination_address) ? view.destination_address : view.source_address;
-      lower_port = spi[31:16];
-      higher_port = spi[15:0];
-    end else if (endpoint_a <= endpoint_b) begin
-      {lower_address, lower_port} = endpoint_a;
-      {higher_address, higher_port} = endpoint_b;
-    end else begin
-      {lower_address, lower_port} = endpoint_b;
-      {higher_address, higher_port} = endpoint_a;
-    end
+      // endpoint order
+      endpoint_a = {view.source_address, view.source_port};
+      endpoint_b = {view.destination_address, view.destination_port};
+      if (view.protocol == PROTO_ESP) begin
+        lower_address = (view.source_address <= view.destination_address) ? view.source_address : view.destination_address;
+        higher_address = (view.source_address <= view.destination_address) ? view.destination_address : view.source_address;
+        lower_port = spi[31:16];
+        higher_port = spi[15:0];
+      end else if (endpoint_a <= endpoint_b) begin
+        {lower_address, lower_port} = endpoint_a;
+        {higher_address, higher_port} = endpoint_b;
+      end else begin
+        {lower_address, lower_port} = endpoint_b;
+        {higher_address, higher_port} = endpoint_a;
+      end
 
-    view.key = {lower_address, higher_address, lower_port, higher_port, view.protocol, view.zone, view.version, 7'b0};
-    view.hash = toeplitz(view.key, secret);
-    return view;
-  endfunction
+      view.key = {lower_address, higher_address, lower_port, higher_port, view.protocol, view.zone, view.version, 7'b0};
+      view.hash = toeplitz(view.key, secret);
+      return view;
+    endfunction
+
+  endclass
 
   function automatic logic [7:0] hash_bucket(logic [HASH_W-1:0] hash);
     return hash[H_BUCKET +: 8];
@@ -262,7 +267,7 @@ package fkh_model_pkg;
 
     case (kind)
       KIND_LOOKUP, KIND_INSERT, KIND_DELETE:
-        result = flow_apply(flow_view(desc, model_secret));
+        result = flow_apply(flow_rules::flow_view(desc, model_secret));
       KIND_WRITE_SECRET:
         model_secret = desc[D_PAYLOAD +: SECRET_W];
       KIND_WRITE_TABLE: begin

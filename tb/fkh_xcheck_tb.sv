@@ -16,6 +16,7 @@ module fkh_xcheck_tb;
   integer cycle;
   integer errors;
   integer hold_cycles;
+  integer results;
 
   fkh dut (
     .clk(clk),
@@ -40,11 +41,19 @@ module fkh_xcheck_tb;
       $display("unknown control output in cycle %0d: desc_ready=%b res_valid=%b", cycle, desc_ready, res_valid);
       errors = errors + 1;
     end
+    if (res_valid === 1'b1) begin
+      results = results + 1;
+      if (^res_data[409:384] === 1'bx) begin
+        $display("unknown status, kind or entry fields in cycle %0d: %b", cycle, res_data[409:384]);
+        errors = errors + 1;
+      end
+    end
     cycle = cycle + 1;
   end
 
   initial begin
     errors = 0;
+    results = 0;
     cycle = 0;
     hold_cycles = 1;
     desc_data = '0;
@@ -71,6 +80,10 @@ module fkh_xcheck_tb;
     @(posedge clk);
     #0.1 desc_valid = 1'b0;
     repeat (30) @(posedge clk);
+    if (results != 1) begin
+      $display("%0d results offered for one lookup", results);
+      errors = errors + 1;
+    end
 
     if (errors == 0) begin
       $display("XCHECK PASS");
