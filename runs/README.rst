@@ -28,3 +28,13 @@ constraints. A dash means that the stage was not reached.
      - \-
      - 7,711 cells, 9,632 macros (six banks)
      - r01_first_synthesis.rst
+   * - r02
+     - 740b42d
+     - detailed placement, ideal clocks
+     - +6.2
+     - 0
+     - -22.5 (FF, before the tree)
+     - 0 (trial global route)
+     - \-
+     - 9,033 cells, 9,831 macros, 49.6%
+     - r02_trial_placement.rst

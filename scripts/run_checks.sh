@@ -32,7 +32,8 @@ check signoff signoff run signoff/fkh.toml -j "$NUM_THREADS" --only lock,design,
 
 # documents
 for doc in doc/*.rst model/README.rst runs/*.rst; do
-  check "rst_$(basename "$doc" .rst)" python3 -m docutils --halt=2 --report=2 "$doc" /dev/null
+  name=$(echo "${doc%.rst}" | tr '/' '_')
+  check "rst_$name" python3 -m docutils --halt=2 --report=2 "$doc" /dev/null
 done
 
 # rtl lint, whole design
