@@ -46,7 +46,6 @@ module fkh_bank
   logic read_valid;
   logic [1:0] read_index;
   logic compare_valid;
-  logic [1:0] compare_index;
   logic [WORD_W-1:0] read_word;
   logic writeback_valid;
   logic [7:0] writeback_bucket;
@@ -144,12 +143,12 @@ module fkh_bank
   end
 
   // issue with bucket hazard check
-  // A request keeps its queue entry until it leaves C, so R and C read their
-  // fields from the queue. Four credits per bank keep the entry from being
-  // reused before then.
+  // A request keeps its queue entry until it leaves R, so R reads its fields
+  // from the queue. Four credits per bank keep the entry from being reused
+  // before then. C works on a copy taken with the read word.
   assign head = queue[issue_pointer[1:0]];
   assign read_hazard = read_valid & (queue[read_index].bucket == head.bucket);
-  assign compare_hazard = compare_valid & (queue[compare_index].bucket == head.bucket);
+  assign compare_hazard = compare_valid & (request.bucket == head.bucket);
   assign issue = queue_nonempty & ~writeback_valid & ~read_hazard & ~compare_hazard;
 
   // bank port, write-back first
@@ -196,16 +195,15 @@ module fkh_bank
 
   always_ff @(posedge bank_clk) begin
     read_index <= issue_pointer[1:0];
-    compare_index <= read_index;
   end
 
-  // read register
+  // read register and the request beside it
   always_ff @(posedge read_clk) begin
     read_word <= sram_read_data;
+    request <= queue[read_index];
   end
 
   // compare across the ways
-  assign request = queue[compare_index];
   assign entry = read_word;
   assign lookup = request.op == KIND_LOOKUP[1:0];
   assign insert = request.op == KIND_INSERT[1:0];
