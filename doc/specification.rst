@@ -406,12 +406,12 @@ Pins
 ----
 
 The south edge carries both links, 1,092 pins, on M5 in the order given in
-the Titmouse-FKH interface, section Pin order. Over 261 um that is 0.239 um
-per pin. With about 10 um kept clear at each corner, the pins are placed
-about 0.22 um apart, which is between four and five M5 tracks (48 nm). The
-descriptor pins then span about 141 um in the west, and the result pins about
-99 um in the east, under the retire unit. The north edge carries ``clk`` at
-its middle and the 34 reset and scan pins.
+the Titmouse-FKH interface, section Pin order. On the trial die of 251.4 um
+(run r02) the pins are placed 0.212 um apart, which keeps them off the
+corners and within the width. The descriptor pins then span about 136 um in
+the west, and the result pins about 95 um in the east, under the retire
+unit. The north edge carries ``clk`` at its middle and, to its east, the 34
+reset and scan pins at 0.144 um.
 
 Signals route on M1 to M7. M8 and M9 carry power only.
 
