@@ -5,6 +5,7 @@ module fkh_tb;
   import fkh_model_pkg::*;
 
   localparam real SAMPLE_LEAD_NS = 0.05;
+  localparam real PROBE_NS = 0.02;
   localparam int HANG_CYCLES = 2000;
   localparam longint MAX_CYCLES = 40000;
   localparam int CLEAR_CYCLES = 256;
@@ -116,6 +117,7 @@ module fkh_tb;
   ready_mode_t ready_mode;
   int burst_count;
   logic burst_level;
+  logic ready_probe;
 
   // scoreboard
   expected_t expected_queue [$];
@@ -365,9 +367,37 @@ module fkh_tb;
     end
   endfunction
 
+  // desc_ready must not follow desc_valid or desc_data within a cycle, so both are inverted briefly after
+  // the falling edge and restored. the power runs skip this to keep their input activity that of the traffic
+  task automatic check_ready_independence();
+    logic valid_driven;
+    logic [DESC_W-1:0] data_driven;
+    logic ready_before;
+    logic reset_before;
+
+    #(PROBE_NS / 2.0);
+    if (!armed || !ready_probe) begin
+      #(PROBE_NS / 2.0);
+      return;
+    end
+    valid_driven = desc_valid;
+    data_driven = desc_data;
+    ready_before = desc_ready;
+    reset_before = rst_n;
+    desc_valid = !valid_driven;
+    desc_data = ~data_driven;
+    #(PROBE_NS / 2.0);
+    if (rst_n === reset_before && desc_ready !== ready_before)
+      fail($sformatf("desc_ready went from %b to %b when desc_valid went from %b to %b in the same cycle", ready_before,
+                     desc_ready, valid_driven, desc_valid));
+    desc_valid = valid_driven;
+    desc_data = data_driven;
+  endtask
+
   task automatic run_clock();
     forever begin
-      #(low_ns - SAMPLE_LEAD_NS);
+      check_ready_independence();
+      #(low_ns - SAMPLE_LEAD_NS - PROBE_NS);
       sample();
       #(SAMPLE_LEAD_NS);
       clk = 1'b1;
@@ -1236,6 +1266,81 @@ module fkh_tb;
     variant.protocol = 8'd47;
     send(stimulus::flow_desc(KIND_LOOKUP, variant, 1'b0));
     read_flow_bucket(flow_m);
+
+    every_way_of_every_bank();
+  endtask
+
+  // a full bucket in every bank: each way hit, a fifth flow refused, a freed way refilled
+  task automatic every_way_of_every_bank();
+    flow_t flow [WAYS];
+    flow_t extra;
+    logic [13:0] avoid [$];
+    int bucket;
+    logic empty;
+
+    write_secret(stimulus::random_secret());
+    write_table(stimulus::balanced_table());
+    send(stimulus::epoch_desc(2'd2));
+    case_begin("every_way_of_every_bank");
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      do begin
+        bucket = $urandom_range(BUCKETS - 1, 0);
+        empty = 1'b1;
+        for (int way = 0; way < WAYS; way++)
+          if (model_entry(bank, bucket, way) != '0)
+            empty = 1'b0;
+      end while (!empty);
+
+      // fill ways 0 to 3 in order
+      avoid.delete();
+      for (int way = 0; way < WAYS; way++) begin
+        flow[way] = flow_in_bucket(stimulus::random_flow(PROTO_TCP, 1'($urandom_range(1, 0))), bank, bucket, avoid);
+        avoid.push_back(hash_signature(view_of(flow[way]).hash));
+        flow[way].handle = 13'(600 + WAYS * bank + way);
+        flow[way].state = 3'(2 + way);
+        send(stimulus::flow_desc(KIND_INSERT, flow[way], 1'b0));
+        expect_none(STATUS_OK);
+      end
+      extra = flow_in_bucket(stimulus::random_flow(PROTO_TCP, 1'b0), bank, bucket, avoid);
+      extra.handle = 13'(700 + bank);
+      extra.state = 3'd1;
+
+      // every way hits, highest first
+      for (int way = WAYS - 1; way >= 0; way--) begin
+        send(stimulus::flow_desc(KIND_LOOKUP, flow[way], 1'($urandom_range(1, 0))));
+        expect_hit(flow[way], 2'd2, STATUS_OK, $sformatf("lookup of way %0d in bank %0d", way, bank));
+      end
+
+      // update in the last way, refuse a fifth signature, refill way 1
+      send(stimulus::flow_desc(KIND_INSERT, flow[WAYS - 1], 1'b1));
+      expect_hit(flow[WAYS - 1], 2'd2);
+      flow[WAYS - 1].state = 3'd7;
+      send(stimulus::flow_desc(KIND_INSERT, flow[WAYS - 1], 1'b0));
+      expect_last(STATUS_OK, 1'b1, flow[WAYS - 1].handle, 3'(1 + WAYS), 2'd2,
+                  $sformatf("update of way %0d in bank %0d", WAYS - 1, bank));
+      send(stimulus::flow_desc(KIND_INSERT, extra, 1'b0));
+      expect_none(STATUS_FULL);
+      send(stimulus::flow_desc(KIND_DELETE, flow[1], 1'b1));
+      expect_hit(flow[1], 2'd2);
+      send(stimulus::flow_desc(KIND_INSERT, extra, 1'b1));
+      expect_none(STATUS_OK);
+      send(stimulus::entry_desc(bank, bucket, 1));
+      expect_hit(extra, 2'd2, STATUS_OK, $sformatf("refilled way 1 in bank %0d", bank));
+      send(stimulus::flow_desc(KIND_LOOKUP, flow[WAYS - 1], 1'b1));
+      expect_hit(flow[WAYS - 1], 2'd2);
+      send(stimulus::flow_desc(KIND_LOOKUP, flow[1], 1'b0));
+      expect_none(STATUS_MISS);
+
+      // empty the bucket again, last way first
+      for (int way = WAYS - 1; way >= 0; way--) begin
+        send(stimulus::flow_desc(KIND_DELETE, way == 1 ? extra : flow[way], 1'($urandom_range(1, 0))));
+        expect_hit(way == 1 ? extra : flow[way], 2'd2, STATUS_OK, $sformatf("delete of way %0d in bank %0d", way, bank));
+      end
+      send(stimulus::flow_desc(KIND_LOOKUP, flow[0], 1'b0));
+      expect_none(STATUS_MISS);
+      read_bucket(bank, bucket);
+    end
+    case_end();
   endtask
 
   // gather and normalize over every protocol class, offset and direction
@@ -1858,6 +1963,7 @@ module fkh_tb;
     flow_t flow;
     int baseline [NUM_BANKS];
     int peak [NUM_BANKS];
+    table_t one_bank;
 
     case_begin("results_held_per_bank_before_reset");
     probe_banks(baseline);
@@ -1920,6 +2026,31 @@ module fkh_tb;
           fail($sformatf("bank %0d holds %0d results after reset, %0d before", bank, peak[bank], baseline[bank]));
       case_end();
     end
+
+    // every credit of the last bank is spent when the reset comes
+    case_begin("reset_with_one_bank_held");
+    for (int i = 0; i < TABLE_SIZE; i++)
+      one_bank[i] = BANK_W'(NUM_BANKS - 1);
+    write_table(one_bank);
+    drain();
+    ready_mode = READY_LOW;
+    for (int i = 0; i < 30; i++)
+      send(stimulus::flow_desc(KIND_LOOKUP, stimulus::mixed_flow(), 1'b0));
+    idle(100);
+    $display("reset with one bank held: %0d results outstanding, desc_ready %b", outstanding, desc_ready);
+    if (outstanding != HELD_ONE_BANK || desc_ready)
+      fail($sformatf("%0d results outstanding before the reset, %0d expected with desc_ready low", outstanding,
+                     HELD_ONE_BANK));
+    assert_reset(1, stimulus::flow_desc(KIND_LOOKUP, stimulus::mixed_flow(), 1'b0), 2);
+    while (reset_window)
+      @(posedge clk);
+    drain();
+    probe_banks(peak);
+    foreach (peak[bank])
+      if (peak[bank] != baseline[bank])
+        fail($sformatf("bank %0d holds %0d results after the reset with bank %0d held, %0d before", bank, peak[bank],
+                       NUM_BANKS - 1, baseline[bank]));
+    case_end();
   endtask
 
   // main
@@ -1948,6 +2079,7 @@ module fkh_tb;
     ready_mode = READY_HIGH;
     burst_count = 0;
     burst_level = 1'b0;
+    ready_probe = 1'b0;
     accepted_count = 0;
     retired_count = 0;
     discarded_count = 0;
@@ -1970,6 +2102,7 @@ module fkh_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.909;
     void'($urandom(seed));
+    ready_probe = test_name != "workload" && test_name != "quarter" && test_name != "idle";
 
     // half periods on the 1 ps grid
     high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
