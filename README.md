@@ -23,7 +23,7 @@ The design is not signed off. The RTL, testbench, constraints and the flow throu
 | idle and quarter-load power | at most 15% and 40% of full load | not run | |
 | flops behind clock gates | at least 92% | 97.8% on the placed database (before the tree) | 740b42d, r02 |
 | SLVT cells | at most 35% | 2.1% placed | 740b42d, r02 |
-| coverage, mutants | 90% lines and branches; sign-off bars | lines 100%, branches 100%; mutant bars passed with 3 survivors | 740b42d, signoff `--only mutants,coverage` |
+| coverage, mutants | 90% lines and branches; sign-off bars | lines 313 of 313, branches 116 of 116; mutants 29 of 30 and 19 of 20 | ca5a86b, signoff `--only mutants,coverage` |
 
 Closed:
 - The whole RTL at full size, one module per file: `fkh`, `fkh_pkg`, `fkh_ingress`, `fkh_gather`, `fkh_normalize`, `fkh_toeplitz`, `fkh_config`, `fkh_dispatch`, `fkh_bank` (`NUM_BANKS` = 6, set from the first synthesis, see `runs/r01_first_synthesis.rst`), `fkh_reorder` and the SRAM, clock-gate and synchronizer wrappers.
@@ -34,7 +34,7 @@ Closed:
 - CI: sign-off's lock, design, bench and mutants; lint; the four-state check; the flow through global placement with its checks for unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies; `signoff run --early` on the placed database; the floorplan and scan check, and every own check against its bad input.
 
 Open:
-- Mutant survivors: the lost reset of the dispatch credits (`fkh_dispatch`), the scan-enable term of the key SRAM write (`fkh_key_sram`), and the way priority among two matching ways (`fkh_bank`), which no sequence of operations can create. Tests for the first two are being written.
+- Mutant survivors (29 of 30 caught overall, 19 of 20 in control logic, at ca5a86b): the reset term of bank 0's credit counter in `fkh_dispatch` changes nothing at any output, because the counter's update overrides it whenever the slice is out of reset, but sign-off's prover cannot model the design's memories and leaves it a survivor. The scan-enable term of the key SRAM write in `fkh_key_sram` shows only at the macro pins while `scan_en` is high, where the interface defines no result, so no bench test can see it.
 - `signoff/pending` lists the open items that CI meets: the functional false path to `scan_out` matches no path and the scan chains are not stitched, because stitching comes with the first full pass.
 - The first full pass: scan stitching, the planned clock tree, routing, GDS, a whole `signoff run`, power from the three power runs (`scripts/power.sh`, written and not yet run), IR with the bump feed points, the scan shift simulation (`scripts/scan_shift.sh`, written and not yet run), RTL freeze and the hand-off views.
 
