@@ -233,6 +233,10 @@ with ``desc_ready`` low meanwhile. Every earlier descriptor has then used the
 old secret, table and epoch, and every later one uses the new values. A
 secret or table readback copies the value into the readback register at that
 moment. A second such readback waits in IN until the first has retired.
+The writes and the readback copy are made at the edge after the descriptor
+acts, from registered strobes. No later descriptor has reached H1 by then,
+and the input register still holds the payload, so the outcome is the same,
+and the admission logic ends at a flop instead of a clock-gate enable.
 
 A READ_ENTRY descriptor does not wait in IN. It is bank work like a lookup,
 so the bank's in-order queue already places it after every earlier request

@@ -21,6 +21,8 @@ module fkh_config
 );
 
   logic                     valid_act;
+  logic                     acted;
+  logic [3:0]               acted_kind;
   logic                     table_write;
   logic                     epoch_write;
   logic                     table_enable;
@@ -29,11 +31,27 @@ module fkh_config
 
   assign valid_act = config_act & ~in_tag.error;
 
+  // The writes and the readback copy take effect one edge after the descriptor
+  // acts, so the long admission path ends at a flop and not at a gate enable.
+  // No descriptor behind it reaches H1 before then, and the input register
+  // still holds the payload at that edge.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      acted <= 1'b0;
+    end else begin
+      acted <= valid_act;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    acted_kind <= in_tag.kind;
+  end
+
   // strobes
-  assign secret_write = valid_act & (in_tag.kind == KIND_WRITE_SECRET);
-  assign table_write = valid_act & (in_tag.kind == KIND_WRITE_TABLE);
-  assign epoch_write = valid_act & (in_tag.kind == KIND_WRITE_EPOCH);
-  assign readback_load = valid_act & ((in_tag.kind == KIND_READ_SECRET) | (in_tag.kind == KIND_READ_TABLE));
+  assign secret_write = acted & (acted_kind == KIND_WRITE_SECRET);
+  assign table_write = acted & (acted_kind == KIND_WRITE_TABLE);
+  assign epoch_write = acted & (acted_kind == KIND_WRITE_EPOCH);
+  assign readback_load = acted & ((acted_kind == KIND_READ_SECRET) | (acted_kind == KIND_READ_TABLE));
   assign secret_data = in_desc[D_PAYLOAD +: SECRET_W];
 
   // indirection table, entry i resets to i mod NUM_BANKS
@@ -79,6 +97,6 @@ module fkh_config
   end
 
   // readback value
-  assign readback_data = (in_tag.kind == KIND_READ_SECRET) ? {32'b0, secret} : table_entries;
+  assign readback_data = (acted_kind == KIND_READ_SECRET) ? {32'b0, secret} : table_entries;
 
 endmodule

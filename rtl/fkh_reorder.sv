@@ -43,7 +43,9 @@ module fkh_reorder
   } outcome_t;
 
   typedef struct packed {
-    logic [64-HASH_W-6:0] zero;
+    logic [64-HASH_W-8:0] zero;
+    logic readback;
+    logic entry_read;
     logic error;
     logic [3:0] kind;
     logic [HASH_W-1:0] hash;
@@ -114,7 +116,13 @@ module fkh_reorder
   end
 
   // hash and slot word written from h2
-  assign slot_word_in = '{zero: '0, error: h2_tag.error, kind: h2_tag.kind, hash: h2_hash};
+  // result selects decoded ahead of the sram, off the read path
+  assign slot_word_in.zero = '0;
+  assign slot_word_in.readback = ~h2_tag.error & ((h2_tag.kind == KIND_READ_SECRET) | (h2_tag.kind == KIND_READ_TABLE));
+  assign slot_word_in.entry_read = ~h2_tag.error & (h2_tag.kind == KIND_READ_ENTRY);
+  assign slot_word_in.error = h2_tag.error;
+  assign slot_word_in.kind = h2_tag.kind;
+  assign slot_word_in.hash = h2_hash;
 
   fkh_key_sram u_slot_sram (
     .clk(clk),
@@ -247,8 +255,8 @@ module fkh_reorder
 
   // result fields
   assign outcome = head_work ? outcome_head[head_bank] : '{status: slot_word.error ? STATUS_ERROR : STATUS_OK, hit: 1'b0, entry: '0};
-  assign readback_kind = ~slot_word.error & ((slot_word.kind == KIND_READ_SECRET) | (slot_word.kind == KIND_READ_TABLE));
-  assign entry_kind = ~slot_word.error & (slot_word.kind == KIND_READ_ENTRY);
+  assign readback_kind = slot_word.readback;
+  assign entry_kind = slot_word.entry_read;
   assign retire_readback = retire & readback_kind;
 
   always_comb begin
