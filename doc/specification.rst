@@ -423,18 +423,109 @@ Signals route on M1 to M7. M8 and M9 carry power only.
 Power grid
 ==========
 
-The grid has M1 and M2 rails, M5 and M6 straps over cells and macros, sparse
-M7 straps, and wide M8 and M9 straps. Bumps sit at 50 um pitch, VDD and VSS
-alternating in a checkerboard. The slice is placed on the chip's bump grid so
-that the array is centered on the die, and the Titmouse-FKH integration notes
-state that offset. Over a 261 x 163 um core this gives five columns and three
-rows, with about 31 um between the outer bumps and the core edge.
+The grid is built by pdngen from the floorplan's outline and macro positions.
+Its layers are:
 
-Each bump feeds its own net's M9 straps under a 16 um pad, and these points
-are the feed points for sign-off. The bands beyond the outer bump rows and
-columns, about 31 um wide, are fed from one side only. The northern band
-holds the upper part of the bank row, which draws most of the macro power, so
-the straps over the bank row are denser.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 20 50
+
+   * - layer
+     - width
+     - pitch (one strap of each net)
+     - placement
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - rails on the cell rows
+   * - M5
+     - 0.12 um
+     - 5.4 um, 1.08 um over SRAMs
+     - vertical, over cells and macros
+   * - M6
+     - 0.288 um
+     - 5.4 um, 2.16 um over SRAMs
+     - horizontal, over cells and macros
+   * - M7
+     - 0.544 um
+     - 21.6 um, 4.32 um over SRAMs
+     - vertical
+   * - M8
+     - 2.0 um
+     - 6.25 um
+     - horizontal, aligned to the bump rows
+   * - M9
+     - 2.0 um
+     - 6.25 um
+     - vertical, aligned to the bump columns, block supply pins
+
+M8 and M9 carry power only. Their straps are 2.0 um wide, the widest that
+the technology allows on M8, and a VDD and a VSS strap alternate every
+3.125 um, which leaves 1.125 um between them against the 1.0 um that wide
+metal needs. Eight straps of each net fall in every 50 um bump pitch, so every
+pad sees the same straps.
+
+Bumps
+-----
+
+The bumps sit at 50 um pitch with 16 um pads, and the array is centred on
+the die. The die of 247.536 x 157.680 um holds five columns and three rows
+of whole pads, 15 bumps in all. VDD and VSS alternate in a checkerboard with
+VDD on the south-west bump, which gives eight VDD and seven VSS bumps. The
+south-west bump centre lies 23.768 um east and 28.840 um north of the die's
+lower-left corner. The slice is placed on the chip's bump grid at that
+offset, which the integration notes state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - row
+     - y (um)
+     - column 0 to 4, x (um)
+     - nets, west to east
+     - feed points per bump
+   * - 2
+     - 128.840
+     - 23.768, 73.768, 123.768, 173.768, 223.768
+     - VDD VSS VDD VSS VDD
+     - 9
+   * - 1
+     - 78.840
+     - same
+     - VSS VDD VSS VDD VSS
+     - 9
+   * - 0
+     - 28.840
+     - same
+     - VDD VSS VDD VSS VDD
+     - 9
+
+In each bump column the VDD M9 straps lie 1.5625 um west of the column line
+and every 6.25 um from there, and the VSS straps 1.5625 um east of it. M8
+follows the same rule about each bump row. A pad therefore covers three M9
+straps and three M8 straps of each net, and the nine crossings of its own
+net under the pad are its feed points for sign-off, 135 in all (72 VDD, 63
+VSS). They are generated from the floorplan database, and must be generated
+again when the outline changes.
+
+Bank row and SRAMs
+------------------
+
+The bank row takes the northern 84 um of the core, and the 28.8 um beyond
+the last bump row is fed from the south only. Every SRAM draws its current
+from M4 rails, which meet only two or three core M5 straps of each net
+across a key SRAM, and which put the first estimate of the drop on the key
+SRAMs at 34 mV. The SRAMs therefore get their own straps: M5 at 1.08 um, M6
+at 2.16 um and M7 at 4.32 um, up to M8. Over the bank row this is five times
+the core's M5 and M7 density and two and a half times its M6 density.
+
+The via arrays from M6 to M7 and from M8 to M9 are given their cut pitch
+(0.078 um and 0.114 um). Their cuts then stand 46 nm and 74 nm apart,
+against the 45 nm and 57 nm that the design rules ask for.
+
+IR drop
+-------
 
 The specification's limit is 3% static IR drop per rail at 1.25 times
 full-load power. Because static drop scales with current, the run is held to

@@ -39,7 +39,7 @@ set slvt_share_limit 0.35
 # floorplan
 set core_utilization 0.52
 set core_aspect 1.6
-set cell_growth 1.15
+set cell_growth 1.10
 set core_size {}
 set core_margin 2.16
 set macro_grid_x 0.432
@@ -65,10 +65,15 @@ set pin_track_offset 0.012
 set rail_pitch 0.54
 set strap_pitch 5.4
 set m7_pitch 21.6
-set m8_pitch 10.8
-set m9_pitch 10.8
 set m7_width 0.544
-set top_strap_width 1.6
+set top_strap_width 2.0
+set bump_pitch 50.0
+set bump_pad 16.0
+set m9_straps_per_bump 8
+set m8_straps_per_bump 8
+set sram_m5_pitch 1.08
+set sram_m6_pitch 2.16
+set sram_m7_pitch 4.32
 
 # scan
 set scan_masters {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
@@ -83,7 +88,17 @@ set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DLLx* DHL
 set hold_margin_ps 10
 set setup_margin_ps 20
 
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+
 # routing layers
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set power_only_layers {M8 M9}
+set route_adjustment 0.25
+
+# fill
+set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

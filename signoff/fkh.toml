@@ -1,4 +1,4 @@
-include = "signoff/fkh.limits.toml"
+include = ["signoff/fkh.limits.toml", "signoff/fkh.bumps.toml"]
 design = "design.json"
 
 [files]
@@ -33,6 +33,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and chained after global placement"
 
+# bump feed points: signoff/fkh.bumps.toml
 [power]
 workload = "test=workload"
 from_ns = "power_start_ns"

@@ -1,0 +1,62 @@
+source flow/settings.tcl
+set build_dir $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+set image_dir [expr {[info exists ::env(IR_IMAGE_DIR)] ? $::env(IR_IMAGE_DIR) : "runs/img"}]
+file mkdir $report_dir $image_dir
+foreach file [concat [kit_liberty SS] [sram_liberty]] { read_liberty $file }
+read_db $::env(IR_DB)
+read_sdc constraints/fkh_func.sdc
+source $platform_dir/setRC.tcl
+
+# The platform gives M8 and M9 no resistance, so they take the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+# activity
+# The routed run reads the workload bench's dump. Before that a flat toggle rate stands in,
+# and the figures are then an estimate only.
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
+if {[info exists ::env(VCD)]} {
+  read_vcd -scope fkh_tb/dut $::env(VCD)
+} else {
+  set_power_activity -input -activity 0.2
+}
+
+# SRAMs at their full-load power
+set macro_mw [dict create fakeram_256x128 1.15 fakeregfile_64x64 1.0]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $macro_mw $master]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {[dict get $macro_mw $master] * 1e-3}]
+  }
+}
+
+# static drop of each rail from the bump feed points
+set_pdnsim_net_voltage -net VDD -voltage 0.63
+set_pdnsim_net_voltage -net VSS -voltage 0.0
+report_power > $report_dir/ir_power.txt
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -vsrc $report_dir/$net.vsrc -voltage_file $report_dir/ir_$net.csv
+}
+
+# maps
+# Each rail is drawn on M1, where the cells draw their current.
+set maps {
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Instances/*" visible false
+  gui::set_display_controls "Heat Maps/IR Drop" visible true
+  gui::set_heatmap IRDrop Layer M1
+  gui::set_heatmap IRDrop ShowLegend 1
+  foreach net {VDD VSS} {
+    gui::set_heatmap IRDrop Net $net
+    gui::set_heatmap IRDrop rebuild
+    save_image -width 1200 [file normalize $image_dir/ir_$net.png]
+  }
+  exit
+}
+if {![info exists ::env(IR_NO_IMAGES)]} { gui::show $maps false }
+exit
