@@ -8,6 +8,7 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export LIB_DIR := $(BUILD_DIR)/lib
 export RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export IMAGE ?= runs/img/place.png
+export ROUTE_IMAGE ?= runs/img/route.png
 
 YOSYS := yosys
 OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
@@ -16,13 +17,24 @@ LOG_DIR := $(BUILD_DIR)/logs
 FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/fkh_func.sdc constraints/fkh_shift.sdc
 
 SYNTH_INPUTS := $(RTL_FILES) flow/settings.tcl flow/synth.tcl flow/abc_delay.script
-FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
+FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
+  $(wildcard flow/bumps.tcl)
 SCAN_INPUTS := $(BUILD_DIR)/2_1_floorplan.odb $(FLOW_COMMON) flow/scan.tcl
-PLACE_INPUTS := $(BUILD_DIR)/2_2_scan.odb $(FLOW_COMMON) flow/place.tcl
+PLACE_INPUTS := $(BUILD_DIR)/2_2_scan.odb $(FLOW_COMMON) flow/place.tcl flow/stitch.tcl
 REPAIR_INPUTS := $(BUILD_DIR)/3_1_place.odb $(FLOW_COMMON) flow/repair.tcl
 DETAIL_INPUTS := $(BUILD_DIR)/3_2_repair.odb $(FLOW_COMMON) flow/detail.tcl flow/image.tcl
+CTS_INPUTS := $(BUILD_DIR)/3_3_detail.odb $(FLOW_COMMON) flow/cts.tcl
+CTS_REPAIR_INPUTS := $(BUILD_DIR)/4_1_cts.odb $(FLOW_COMMON) flow/cts_repair.tcl
+GRT_INPUTS := $(BUILD_DIR)/4_2_cts_repair.odb $(FLOW_COMMON) flow/global_route.tcl
+ROUTE_INPUTS := $(BUILD_DIR)/5_1_grt.odb $(FLOW_COMMON) flow/detail_route.tcl
+FILL_INPUTS := $(BUILD_DIR)/5_2_route.odb $(FLOW_COMMON) flow/fill.tcl
+FINAL_INPUTS := $(BUILD_DIR)/5_3_fill.odb $(FLOW_COMMON) flow/final.tcl flow/final_hold.tcl flow/route_image.tcl
+GDS_INPUTS := $(BUILD_DIR)/6_final.def flow/gds.py
+VIEW_DIR := $(BUILD_DIR)/views
 
-.PHONY: synth floorplan scan place repair detail flow ci early check-floorplan check-floorplan-bad clean-flow FORCE
+.PHONY: synth floorplan scan place repair detail cts cts-repair grt route fill final gds flow ci early \
+  check-floorplan check-floorplan-bad clean-flow FORCE \
+  views lef liberty liberty-ss liberty-ff netlist spef sdc scan-shift
 
 synth: $(BUILD_DIR)/1_synth.stamp
 floorplan: $(BUILD_DIR)/2_1_floorplan.stamp
@@ -30,6 +42,13 @@ scan: $(BUILD_DIR)/2_2_scan.stamp
 place: $(BUILD_DIR)/3_1_place.stamp
 repair: $(BUILD_DIR)/3_2_repair.stamp
 detail: $(BUILD_DIR)/3_3_detail.stamp
+cts: $(BUILD_DIR)/4_1_cts.stamp
+cts-repair: $(BUILD_DIR)/4_2_cts_repair.stamp
+grt: $(BUILD_DIR)/5_1_grt.stamp
+route: $(BUILD_DIR)/5_2_route.stamp
+fill: $(BUILD_DIR)/5_3_fill.stamp
+final: $(BUILD_DIR)/6_final.stamp
+gds: $(BUILD_DIR)/6_gds.stamp
 flow: detail
 
 # input hashes
@@ -59,6 +78,27 @@ $(BUILD_DIR)/3_2_repair.hash: $(BUILD_DIR)/3_1_place.stamp FORCE
 
 $(BUILD_DIR)/3_3_detail.hash: $(BUILD_DIR)/3_2_repair.stamp FORCE
 	$(call input_hash,$(BUILD_DIR)/3_3_detail.odb,$(DETAIL_INPUTS))
+
+$(BUILD_DIR)/4_1_cts.hash: $(BUILD_DIR)/3_3_detail.stamp FORCE
+	$(call input_hash,$(BUILD_DIR)/4_1_cts.odb,$(CTS_INPUTS))
+
+$(BUILD_DIR)/4_2_cts_repair.hash: $(BUILD_DIR)/4_1_cts.stamp FORCE
+	$(call input_hash,$(BUILD_DIR)/4_2_cts_repair.odb,$(CTS_REPAIR_INPUTS))
+
+$(BUILD_DIR)/5_1_grt.hash: $(BUILD_DIR)/4_2_cts_repair.stamp FORCE
+	$(call input_hash,$(BUILD_DIR)/5_1_grt.odb,$(GRT_INPUTS))
+
+$(BUILD_DIR)/5_2_route.hash: $(BUILD_DIR)/5_1_grt.stamp FORCE
+	$(call input_hash,$(BUILD_DIR)/5_2_route.odb,$(ROUTE_INPUTS))
+
+$(BUILD_DIR)/5_3_fill.hash: $(BUILD_DIR)/5_2_route.stamp FORCE
+	$(call input_hash,$(BUILD_DIR)/5_3_fill.odb,$(FILL_INPUTS))
+
+$(BUILD_DIR)/6_final.hash: $(BUILD_DIR)/5_3_fill.stamp FORCE
+	$(call input_hash,$(BUILD_DIR)/6_final.odb,$(FINAL_INPUTS))
+
+$(BUILD_DIR)/6_gds.hash: $(BUILD_DIR)/6_final.stamp FORCE
+	$(call input_hash,$(BUILD_DIR)/6_final.gds,$(GDS_INPUTS))
 
 # libraries
 # The kit ships most Liberty files compressed; an uncompressed copy in the build folder serves
@@ -104,6 +144,82 @@ $(BUILD_DIR)/3_3_detail.stamp: $(BUILD_DIR)/3_3_detail.hash
 	convert $(IMAGE) -resize 600x $(basename $(IMAGE))_small.png
 	cp $< $@
 
+$(BUILD_DIR)/4_1_cts.stamp: $(BUILD_DIR)/4_1_cts.hash
+	$(OPENROAD) -log $(LOG_DIR)/4_1_cts.log flow/cts.tcl
+	cp $< $@
+
+$(BUILD_DIR)/4_2_cts_repair.stamp: $(BUILD_DIR)/4_2_cts_repair.hash
+	$(OPENROAD) -log $(LOG_DIR)/4_2_cts_repair.log flow/cts_repair.tcl
+	cp $< $@
+
+$(BUILD_DIR)/5_1_grt.stamp: $(BUILD_DIR)/5_1_grt.hash
+	$(OPENROAD) -log $(LOG_DIR)/5_1_grt.log flow/global_route.tcl
+	cp $< $@
+
+$(BUILD_DIR)/5_2_route.stamp: $(BUILD_DIR)/5_2_route.hash
+	$(OPENROAD) -log $(LOG_DIR)/5_2_route.log flow/detail_route.tcl
+	cp $< $@
+
+$(BUILD_DIR)/5_3_fill.stamp: $(BUILD_DIR)/5_3_fill.hash
+	$(OPENROAD) -log $(LOG_DIR)/5_3_fill.log flow/fill.tcl
+	cp $< $@
+
+$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/6_final.hash
+	$(OPENROAD) -log $(LOG_DIR)/6_final.log flow/final.tcl
+	$(OPENROAD) -log $(LOG_DIR)/6_final_hold.log flow/final_hold.tcl
+	@mkdir -p $(dir $(ROUTE_IMAGE))
+	QT_QPA_PLATFORM=offscreen openroad -no_init -log $(LOG_DIR)/6_final_image.log flow/route_image.tcl
+	test -s $(ROUTE_IMAGE)
+	convert $(ROUTE_IMAGE) -colors 8 $(ROUTE_IMAGE)
+	cp $< $@
+
+# layout stream
+# The kit has no layout for the SRAMs, which stay empty cells in the stream.
+KIT_GDS := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+$(BUILD_DIR)/6_gds.stamp: $(BUILD_DIR)/6_gds.hash
+	klayout -zz -rd def_file=$(BUILD_DIR)/6_final.def -rd gds_file=$(BUILD_DIR)/6_final.gds -rd top=fkh \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(abspath $(KIT_LEFS))" \
+	  -rd cell_gds="$(KIT_GDS)" -rd empty_cells='fake(ram|regfile)_.*' \
+	  -r flow/gds.py > $(LOG_DIR)/6_gds.log 2>&1 || { tail $(LOG_DIR)/6_gds.log; exit 1; }
+	cp $< $@
+
+# hand-off views
+views: lef liberty netlist spef sdc gds
+lef: $(VIEW_DIR)/fkh.lef
+liberty: liberty-ss liberty-ff
+liberty-ss: $(VIEW_DIR)/fkh_ss.lib
+liberty-ff: $(VIEW_DIR)/fkh_ff.lib
+netlist: $(VIEW_DIR)/fkh.v
+spef: $(VIEW_DIR)/fkh.spef
+sdc: $(VIEW_DIR)/fkh_func.sdc $(VIEW_DIR)/fkh_shift.sdc
+
+$(VIEW_DIR)/fkh.lef: $(BUILD_DIR)/6_final.stamp $(FLOW_COMMON) flow/views.tcl
+	@mkdir -p $(VIEW_DIR)
+	VIEW=lef $(OPENROAD) -log $(LOG_DIR)/view_lef.log flow/views.tcl
+
+$(VIEW_DIR)/fkh_%.lib: $(BUILD_DIR)/6_final.stamp $(FLOW_COMMON) flow/views.tcl
+	@mkdir -p $(VIEW_DIR)
+	VIEW=liberty VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(OPENROAD) -log $(LOG_DIR)/view_$*.log flow/views.tcl
+
+$(VIEW_DIR)/fkh.v: $(BUILD_DIR)/6_final.stamp
+	@mkdir -p $(VIEW_DIR)
+	cp $(BUILD_DIR)/6_final.v $@
+
+$(VIEW_DIR)/fkh.spef: $(BUILD_DIR)/6_final.stamp
+	@mkdir -p $(VIEW_DIR)
+	cp $(BUILD_DIR)/6_final.spef $@
+
+$(VIEW_DIR)/fkh_%.sdc: constraints/fkh_%.sdc
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+# scan shift through every chain of the final netlist
+scan-shift: $(BUILD_DIR)/6_final.stamp
+	scripts/scan_shift.sh $(BUILD_DIR)/6_final.v $(BUILD_DIR)/scan_chains.txt $(BUILD_DIR)/scan_shift
+
 # checks
 ci:
 	scripts/flow_ci.sh
@@ -120,4 +236,5 @@ check-floorplan-bad: $(BUILD_DIR)/3_1_place.stamp
 	! PLACED_DB=$(BUILD_DIR)/floorplan_bad.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 clean-flow:
-	rm -rf $(BUILD_DIR)/*.stamp $(BUILD_DIR)/*.hash $(BUILD_DIR)/*.odb $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/reports $(LOG_DIR)
+	rm -rf $(BUILD_DIR)/*.stamp $(BUILD_DIR)/*.hash $(BUILD_DIR)/*.odb $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/reports $(LOG_DIR) \
+	  $(BUILD_DIR)/6_final.* $(BUILD_DIR)/scan_chains.txt $(VIEW_DIR)

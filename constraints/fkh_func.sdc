@@ -22,7 +22,11 @@ set_timing_derate -late 1.10 -cell_check $sram_cells
 set_case_analysis 0 [get_ports scan_en]
 
 # drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# A timing view leaves the clock port without a driving cell, which its user supplies.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+}
 set_load 4.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -51,6 +55,9 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # The scan outputs are read only by the tester in shift mode and are left open in
 # functional use, so their paths are not timed here.
 set_false_path -to [get_ports {scan_out[*]}]
+# The scan inputs reach only the SI pins of the first flop in each chain, which scan_en at 0
+# deselects, so their paths are not timed here either.
+set_false_path -from [get_ports {scan_in[*]}]
 
 # reset
 # rst_n is asynchronous and only enters the two-stage synchronizer. Its delay is bounded to one

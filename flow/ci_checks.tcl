@@ -28,6 +28,36 @@ foreach check {unconstrained_endpoints no_clock no_input_delay no_output_delay m
     lappend problems [string trim $line]
   }
 
+  # In func the scan inputs reach only SI pins, which a commented false path in the SDC
+  # leaves untimed. Those endpoints, and no others, are accepted here.
+  if {$check eq "unconstrained_endpoints" && $mode eq "func"} {
+    set scan_endpoints {}
+    set nets {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[string match {scan_in*} [$bterm getName]]} { lappend nets [$bterm getNet] }
+    }
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} { lappend nets [$output getNet] }
+          }
+        } else {
+          lappend scan_endpoints [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
+    }
+    set kept {}
+    foreach name $problems {
+      if {[string map {\\ {}} $name] ni $scan_endpoints} { lappend kept $name }
+    }
+    set problems $kept
+  }
+
   # Asynchronous inputs are bounded by set_max_delay alone and have no input delay.
   if {$check eq "no_input_delay"} {
     set kept {}

@@ -4,20 +4,36 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 set_thread_count $::env(NUM_THREADS)
 
-proc read_timing_libraries {} {
-  foreach file [concat [kit_liberty SS] [sram_liberty]] { read_liberty $file }
+proc read_timing_libraries {{corner SS}} {
+  foreach file [concat [kit_liberty $corner] [sram_liberty]] { read_liberty $file }
 }
 
-proc open_stage {database} {
-  read_timing_libraries
+# Stages after the tree read the constraints with propagated clocks, so that the port delays
+# count from the registers' mean clock arrival.
+proc open_stage {database {clock_tree_built 0} {corner SS}} {
+  set ::clock_tree_built $clock_tree_built
+  read_timing_libraries $corner
+  read_db $database
+  read_constraints
+}
+
+# Repair after the tree sees the slow and the fast corner at once. Reports and views keep to
+# one corner a session, because a second corner mixes into clock latencies and arcs.
+proc open_corners {database} {
+  set ::clock_tree_built 1
+  define_corners ss ff
+  foreach corner {ss ff} {
+    foreach file [concat [kit_liberty [string toupper $corner]] [sram_liberty]] { read_liberty -corner $corner $file }
+  }
   read_db $database
   read_constraints
 }
 
 proc read_constraints {} {
-  global platform_dir flow_dont_use
+  global platform_dir flow_dont_use clock_wire_layer
   read_sdc constraints/fkh_func.sdc
   source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
   set_dont_use $flow_dont_use
   group_paths
 }
@@ -66,6 +82,27 @@ proc timing_report {stage} {
   puts $report ""
   close $report
   report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1 >> $report_dir/${stage}_timing.txt
+}
+
+proc hold_report {stage {corner ""}} {
+  global report_dir
+  set scope [expr {$corner eq "" ? {} : [list -corner $corner]}]
+  set name [expr {$corner eq "" ? "${stage}_hold" : "${stage}_hold_$corner"}]
+  set report [open $report_dir/$name.txt w]
+  set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack {*}$scope]
+  set tns 0.0
+  set failing 0
+  foreach end $ends {
+    set slack [get_property $end slack]
+    if {$slack < 0} { set tns [expr {$tns + $slack}]; incr failing }
+  }
+  set worst [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : 0.0}]
+  puts $report [format "hold_wns_ps  %.1f" $worst]
+  puts $report [format "hold_tns_ps  %.1f" $tns]
+  puts $report [format "failing      %d" $failing]
+  puts $report ""
+  close $report
+  report_checks -path_delay min -group_path_count 3 -digits 1 {*}$scope >> $report_dir/$name.txt
 }
 
 proc utilization_report {stage} {

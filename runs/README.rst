@@ -38,3 +38,13 @@ constraints. A dash means that the stage was not reached.
      - \-
      - 9,033 cells, 9,831 macros, 49.6%
      - r02_trial_placement.rst
+   * - r03
+     - c8de06e
+     - detailed routing, first iteration
+     - -209.8 (global route)
+     - -89,499
+     - -8.1, FF -22.6 (global route)
+     - 0
+     - 17,451 after the first router pass
+     - 9,697 cells, 9,831 macros, 52.9%
+     - r03_first_full_pass.rst
