@@ -18,9 +18,10 @@ scripts/gate_models.sh "$out/cells.v"
 # bench on the netlist, with the window dump
 rtl_pkg=$(python3 -c "import json; print(json.load(open('design.json'))['files'][0])")
 bench=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
-verilator --binary --timing --trace -j "$threads" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
-  --timescale 1ns/1ps -Mdir "$out/obj" --prefix Vpower \
-  "$rtl_pkg" "$out/cells.v" models/*.v "$netlist" $bench tb/fkh_power_dump.sv > "$out/build.log" 2>&1
+verilator --binary --timing --trace -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
+  --timescale 1ns/1ps --top-module fkh_power_dump -Mdir "$out/obj" --prefix Vpower \
+  scripts/power_trace.vlt "$rtl_pkg" "$out/cells.v" models/*.v "$netlist" $bench tb/fkh_power_dump.sv \
+  > "$out/build.log" 2>&1
 period=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
 
 for run in workload quarter idle; do

@@ -11,7 +11,7 @@ if {$::env(SPEF) eq "placement"} {
 } else {
   read_spef $::env(SPEF)
 }
-read_vcd -scope fkh_tb/dut $out/$run.vcd
+read_vcd -scope fkh_power_dump/bench/dut $out/$run.vcd
 
 # standard cells are every group but the macros
 report_power > $out/${run}_power.txt

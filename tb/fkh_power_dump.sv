@@ -3,6 +3,8 @@ module fkh_power_dump;
   real to_ns;
   string file;
 
+  fkh_tb bench ();
+
   // value change dump of the slice over the power window of a bench run
   initial begin
     if ($value$plusargs("dump_from_ns=%f", from_ns) && $value$plusargs("dump_to_ns=%f", to_ns)) begin
@@ -11,7 +13,7 @@ module fkh_power_dump;
       end
       #(from_ns * 1ns);
       $dumpfile(file);
-      $dumpvars(0, fkh_tb.dut);
+      $dumpvars(0, bench.dut);
       #((to_ns - from_ns) * 1ns);
       $dumpflush;
       $finish;
