@@ -5,11 +5,20 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
+timing_report 5_1_grt_before_repair
 
-# electrical rules with routed parasitics
-# Timing repair is left out here. With routed parasitics every hold buffer reroutes its nets
-# and times the design again, which did not finish in a quarter of an hour.
+# repair with routed parasitics
+# Wires came out about twice as long as the placement estimate, and the clock about 50 ps
+# later, so setup is repaired again here. The new cells are legalized and their nets rerouted
+# after each step.
 repair_design
+repair_timing -setup -setup_margin 0 -skip_pin_swap -max_passes 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion.rpt
+estimate_parasitics -global_routing
+
+repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0
 global_route -start_incremental
 detailed_placement
 tee -file $report_dir/5_1_grt_overflow.txt -quiet {
