@@ -41,7 +41,11 @@ module fkh_bank
   logic [2:0] write_pointer;
   logic [2:0] issue_pointer;
   logic queue_nonempty;
-  request_t head;
+  logic [3:0] capture;
+  logic [7:0] head_bucket;
+  logic [7:0] read_bucket;
+  logic [7:0] next_head_bucket;
+  logic [7:0] next_read_bucket;
 
   logic read_valid;
   logic [1:0] read_index;
@@ -73,11 +77,12 @@ module fkh_bank
   logic [WAYS-1:0] first_empty;
   logic any_match;
   logic any_empty;
-  entry_t matched;
+  logic [WAYS-1:0] handle_equal;
+  logic [WAYS-1:0] owned;
   logic same_handle;
   logic write_back;
   logic flow_hit;
-  entry_t selected;
+  logic [WAYS-1:0] report;
   entry_t placed;
   logic [WAYS-1:0] refresh;
   logic [WAYS-1:0] place;
@@ -120,14 +125,13 @@ module fkh_bank
 
   // request capture, one gate per entry
   for (genvar i = 0; i < 4; i++) begin : g_entry
-    logic capture_enable;
     logic capture_clk;
 
-    assign capture_enable = rst | (request_valid & (write_pointer[1:0] == i));
+    assign capture[i] = rst | (request_valid & (write_pointer[1:0] == i));
 
     fkh_clock_gate u_capture_gate (
       .clk(clk),
-      .enable(capture_enable),
+      .enable(capture[i]),
       .test_enable(scan_en),
       .gated_clk(capture_clk)
     );
@@ -146,15 +150,28 @@ module fkh_bank
   // A request keeps its queue entry until it leaves R, so R reads its fields
   // from the queue. Four credits per bank keep the entry from being reused
   // before then. C works on a copy taken with the read word.
-  assign head = queue[issue_pointer[1:0]];
-  assign read_hazard = read_valid & (queue[read_index].bucket == head.bucket);
-  assign compare_hazard = compare_valid & (request.bucket == head.bucket);
+  assign read_hazard = read_valid & (read_bucket == head_bucket);
+  assign compare_hazard = compare_valid & (request.bucket == head_bucket);
   assign issue = queue_nonempty & ~writeback_valid & ~read_hazard & ~compare_hazard;
+
+  // bucket copies for the issue path
+  // head_bucket and read_bucket always equal the bucket of the entry at
+  // issue_pointer and at read_index. They follow every capture into those
+  // entries, including the capture in reset, so the hazard compare and the
+  // SRAM address start from flops instead of the queue multiplexers. They do
+  // not follow the captures that scan_en forces, so a reset must follow scan.
+  assign next_read_bucket = capture[issue_pointer[1:0]] ? request_bucket : head_bucket;
+  assign next_head_bucket = capture[issue_pointer[1:0] + 2'd1] ? request_bucket : queue[issue_pointer[1:0] + 2'd1].bucket;
+
+  always_ff @(posedge bank_clk) begin
+    head_bucket <= issue ? next_head_bucket : next_read_bucket;
+    read_bucket <= next_read_bucket;
+  end
 
   // bank port, write-back first
   assign sram_enable = writeback_valid | clearing | issue;
   assign sram_write = writeback_valid | clearing;
-  assign sram_address = writeback_valid ? writeback_bucket : (clearing ? clear_address : head.bucket);
+  assign sram_address = writeback_valid ? writeback_bucket : (clearing ? clear_address : head_bucket);
 
   fkh_bank_sram u_sram (
     .clk(bank_clk),
@@ -231,16 +248,17 @@ module fkh_bank
     end
   end
 
+  // handle check beside the signature check
   always_comb begin
-    matched = '0;
     for (int w = 0; w < WAYS; w++) begin
-      matched = matched | (first_hit[w] ? entry[w] : '0);
+      handle_equal[w] = entry[w].handle == request.handle;
     end
   end
 
+  assign owned = first_hit & handle_equal;
   assign any_match = |match;
   assign any_empty = ~&occupied;
-  assign same_handle = matched.handle == request.handle;
+  assign same_handle = |owned;
 
   // write-back word
   assign placed = '{state: request.state, age: request.epoch, handle: request.handle, signature: request.signature};
@@ -248,8 +266,8 @@ module fkh_bank
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       refresh[w] = lookup & first_hit[w];
-      place[w] = insert & (any_match ? (first_hit[w] & same_handle) : first_empty[w]);
-      remove[w] = clearing | (delete & first_hit[w] & same_handle);
+      place[w] = insert & (owned[w] | (~any_match & first_empty[w]));
+      remove[w] = clearing | (delete & owned[w]);
       next_entry[w] = entry[w];
       if (refresh[w]) begin
         next_entry[w].age = request.epoch;
@@ -263,7 +281,7 @@ module fkh_bank
     end
   end
 
-  assign write_back = (lookup & any_match) | (insert & (any_match ? same_handle : any_empty)) | (delete & any_match & same_handle);
+  assign write_back = (lookup & any_match) | (insert & (same_handle | (~any_match & any_empty))) | (delete & same_handle);
 
   always_ff @(posedge writeback_clk) begin
     writeback_bucket <= request.bucket;
@@ -271,15 +289,28 @@ module fkh_bank
   end
 
   // result to the retire unit
-  assign selected = entry[request.signature[1:0]];
-  assign flow_hit = any_match & (~delete | same_handle);
+  // The entry is chosen by one-hot way terms, so that no compare waits for
+  // a multiplexed entry. A delete reports its entry only for its own handle.
+  assign flow_hit = delete ? same_handle : any_match;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      if (entry_read) begin
+        report[w] = request.signature[1:0] == 2'(w);
+      end else begin
+        report[w] = delete ? owned[w] : first_hit[w];
+      end
+    end
+  end
 
   always_comb begin
     if (entry_read) begin
       result_status = STATUS_OK;
     end else if (insert) begin
-      if (any_match) begin
-        result_status = same_handle ? STATUS_OK : STATUS_COLLISION;
+      if (same_handle) begin
+        result_status = STATUS_OK;
+      end else if (any_match) begin
+        result_status = STATUS_COLLISION;
       end else begin
         result_status = any_empty ? STATUS_OK : STATUS_FULL;
       end
@@ -288,9 +319,15 @@ module fkh_bank
     end
   end
 
+  always_comb begin
+    result_entry = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      result_entry = result_entry | (report[w] ? entry[w] : '0);
+    end
+  end
+
   assign result_valid = compare_valid;
-  assign result_hit = entry_read ? selected.state != 3'd0 : flow_hit;
-  assign result_entry = entry_read ? selected : (flow_hit ? matched : '0);
+  assign result_hit = entry_read ? occupied[request.signature[1:0]] : flow_hit;
   assign clear_done = ~clearing;
 
   // queue bound
