@@ -10,6 +10,7 @@ spef=$3
 out=$4
 threads=${NUM_THREADS:-4}
 mkdir -p "$out"
+rm -f "$out/windows.txt"
 [ "$spef" = placement ] || spef=$(realpath "$spef")
 
 # cell models
@@ -18,7 +19,7 @@ scripts/gate_models.sh "$out/cells.v"
 # bench on the netlist, with the window dump
 rtl_pkg=$(python3 -c "import json; print(json.load(open('design.json'))['files'][0])")
 bench=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
-verilator --binary --timing --trace -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --trace --trace-underscore -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps --top-module fkh_power_dump -Mdir "$out/obj" --prefix Vpower \
   scripts/power_trace.vlt "$rtl_pkg" "$out/cells.v" models/*.v "$netlist" $bench tb/fkh_power_dump.sv \
   > "$out/build.log" 2>&1
@@ -27,7 +28,7 @@ period=$(python3 -c "import json; print(json.load(open('design.json'))['clocks']
 for run in workload quarter idle; do
   # first pass for the window, second pass dumps it
   "$out/obj/Vpower" +test=$run +period_ns=$period > "$out/$run.log"
-  tail -n 1 "$out/$run.log" | grep -qx "BENCH PASS"
+  grep -v "^- " "$out/$run.log" | tail -n 1 | grep -qx "BENCH PASS"
   from=$(awk '$1 == "FIGURE" && $2 == "power_start_ns" {print $3}' "$out/$run.log")
   to=$(awk '$1 == "FIGURE" && $2 == "power_end_ns" {print $3}' "$out/$run.log")
   [ -n "$from" ] && [ -n "$to" ]
@@ -42,5 +43,5 @@ done
 
 status=0
 python3 scripts/power_ratios.py "$out" || status=1
-python3 scripts/idle_sram.py "$out/idle.vcd" || status=1
+python3 scripts/idle_sram.py "$out/idle.vcd" "$netlist" || status=1
 exit $status

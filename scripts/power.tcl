@@ -13,8 +13,34 @@ if {$::env(SPEF) eq "placement"} {
 }
 read_vcd -scope fkh_power_dump/bench/dut $out/$run.vcd
 
+# every pin of the netlist must take its activity from the dump
+sta::redirect_string_begin
+report_activity_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {unannotated\s+(\d+)} $annotation -> unannotated]} {
+  error "report_activity_annotation gave no unannotated count"
+}
+set file [open $out/${run}_annotation.txt w]
+puts $file [string trim $annotation]
+
+# Activity propagation does not cross the clock-to-output arcs of the SRAMs, so their data
+# outputs and the cells behind them keep no activity although the dump holds theirs.
+# Those pins are counted here by the origin of the activity that report_power uses.
+set origins [dict create]
+foreach cell [get_cells *] {
+  set kind [expr {[string match fake* [get_property $cell ref_name]] ? "macro" : "standard"}]
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    dict incr origins "$kind [lindex [get_property $pin activity] 2]"
+  }
+}
+dict for {key count} $origins { puts $file "output $key $count" }
+close $file
+if {$unannotated > 0} {
+  error "$unannotated pins have no activity in $out/$run.vcd (see ${run}_annotation.txt)"
+}
+
 # standard cells are every group but the macros
-report_power > $out/${run}_power.txt
+report_power -digits 5 > $out/${run}_power.txt
 set rows [dict create]
 set file [open $out/${run}_power.txt]
 foreach line [split [read $file] "\n"] {
