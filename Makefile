@@ -34,7 +34,7 @@ VIEW_DIR := $(BUILD_DIR)/views
 
 .PHONY: synth floorplan scan place repair detail cts cts-repair grt route fill final gds flow ci early \
   check-floorplan check-floorplan-bad clean-flow FORCE \
-  views lef liberty liberty-ss liberty-ff netlist spef sdc scan-shift
+  views lef liberty liberty-ss liberty-ff netlist spef sdc scan-shift signoff
 
 synth: $(BUILD_DIR)/1_synth.stamp
 floorplan: $(BUILD_DIR)/2_1_floorplan.stamp
@@ -219,6 +219,10 @@ $(VIEW_DIR)/fkh_%.sdc: constraints/fkh_%.sdc
 # scan shift through every chain of the final netlist
 scan-shift: $(BUILD_DIR)/6_final.stamp
 	scripts/scan_shift.sh $(BUILD_DIR)/6_final.v $(BUILD_DIR)/scan_chains.txt $(BUILD_DIR)/scan_shift
+
+# sign-off of the level: the whole signoff run and the own checks on the final database
+signoff: $(BUILD_DIR)/6_gds.stamp views
+	scripts/signoff_level.sh $(BUILD_DIR)
 
 # checks
 ci:
