@@ -104,7 +104,6 @@ foreach entry $sram_clock_pins {
 }
 
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
-set report [open $report_dir/4_1_cts_sram_clocks.txt w]
 set index 0
 dict for {sram pins} $sram_nets {
   set net [lindex $pins 0 1]
@@ -117,10 +116,207 @@ dict for {sram pins} $sram_nets {
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $buffer_net
   foreach pin $pins { [lindex $pin 0] disconnect; [lindex $pin 0] connect $buffer_net }
-  puts $report "$sram [$net getName]"
   incr index
 }
+
+# SRAM clock lead
+# Most registers that launch into an SRAM hang on other gates than the bank's own, and the tree
+# balances them all to one latency, so an SRAM on its gate's output still comes late. A bank's
+# gate is therefore moved up the root tree until its SRAM leads the earliest launching register
+# by the set amount, and the gate's own registers get a buffer chain after the gate that gives
+# back the delay the move took from them. The lead is read at the slow corner of this session.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc arrival {iterm side} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [get_property $pin arrival_${side}_rise]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+  return ""
+}
+
+proc is_clock_buffer {inst} { return [string match *BUF* [[$inst getMaster] getName]] }
+
+proc sram_clock_pin {inst} {
+  foreach iterm [$inst getITerms] { if {[string match *clk [[$iterm getMTerm] getName]]} { return $iterm } }
+  return ""
+}
+
+proc launch_arrival {sram} {
+  set inputs [get_pins -of_objects $sram -filter "direction == input && name !~ *clk"]
+  set earliest 1e30
+  foreach cell [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+    if {[string match fake* [get_property $cell ref_name]]} continue
+    foreach pin [get_pins -quiet -of_objects $cell -filter "name == CLK || name =~ *clk"] {
+      set earliest [expr {min($earliest, [get_property $pin arrival_min_rise])}]
+    }
+  }
+  return $earliest
+}
+
+proc sram_arrival {sram} {
+  set latest -1e30
+  foreach pin [get_pins -of_objects $sram -filter "name =~ *clk"] {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+
+# root tree nets above a clock input, nearest first, each with its arrival
+proc nets_above {iterm} {
+  set found {}
+  set net [$iterm getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![is_clock_buffer [$driver getInst]]} break
+    set input [[$driver getInst] findITerm A]
+    set net [$input getNet]
+    if {[net_driver $net] eq ""} break
+    lappend found [list $net [arrival $input max]]
+  }
+  return $found
+}
+
+# buffers left without a load go, up to the first shared net
+proc remove_unloaded {net} {
+  while {[llength [$net getITerms]] == 1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![is_clock_buffer [$driver getInst]]} return
+    set inst [$driver getInst]
+    set above [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $above
+  }
+}
+
+set lead_master [[ord::get_db] findMaster $clock_root_buffer]
+set lead_buffers 0
+proc add_lead_buffer {net location {loads registers}} {
+  global block lead_master lead_buffers
+  set buffer [odb::dbInst_create $block $lead_master sram_lead_buffer_$lead_buffers]
+  set output_net [odb::dbNet_create $block sram_lead_$lead_buffers]
+  incr lead_buffers
+  $output_net setSigType CLOCK
+  foreach iterm [expr {$loads eq "none" ? {} : [$net getITerms]}] {
+    if {![$iterm isInputSignal]} continue
+    if {$loads eq "registers" && [string match sram_clock_buffer_* [[$iterm getInst] getName]]} continue
+    $iterm disconnect
+    $iterm connect $output_net
+  }
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output_net
+  return $buffer
+}
+
+# A key SRAM is clocked from the root tree, whose branches near it start with a long delay
+# chain far to the north. It gets a branch of its own from the root net instead: buffers every
+# few tens of um to its clock buffer, and more in front of that buffer, one a round, until the
+# lead comes down to the set amount.
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal] && [is_clock_buffer [$iterm getInst]]} { set root_tree_net [[[$iterm getInst] findITerm Y] getNet] }
+}
+set branches [dict create]
+foreach inst [$block getInsts] {
+  if {![is_sram $inst]} continue
+  set sram_buffer [[net_driver [[sram_clock_pin $inst] getNet]] getInst]
+  set tap [$sram_buffer findITerm A]
+  if {[string match ICG* [[[[net_driver [$tap getNet]] getInst] getMaster] getName]]} continue
+  set old_net [$tap getNet]
+  $tap disconnect
+  lassign [[[net_driver $root_tree_net] getInst] getLocation] x0 y0
+  lassign [$sram_buffer getLocation] x1 y1
+  set steps [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / ($sram_branch_spacing * $dbu))))}]
+  set net $root_tree_net
+  for {set step 1} {$step <= $steps} {incr step} {
+    set buffer [add_lead_buffer $net [list [expr {round($x0 + ($x1 - $x0) * $step / $steps)}] [expr {round($y0 + ($y1 - $y0) * $step / $steps)}]] none]
+    set net [[$buffer findITerm Y] getNet]
+  }
+  $tap connect $net
+  remove_unloaded $old_net
+  dict set branches $inst $buffer
+}
+
+# One step a round: a gate whose registers have fallen behind their place gets another buffer
+# first, and only when none has does every SRAM that is still short move one net up.
+set chains [dict create]
+for {set round 0} {$round < 40} {incr round} {
+  estimate_parasitics -placement
+  set changed 0
+  dict for {gate chain} $chains {
+    lassign $chain reference target buffer
+    set stage [expr {[arrival [$buffer findITerm Y] max] - [arrival [$buffer findITerm A] max]}]
+    if {$target - [arrival $reference max] <= $stage / 2} continue
+    set buffer [add_lead_buffer [[$buffer findITerm Y] getNet] [$gate getLocation]]
+    dict set chains $gate [list $reference $target $buffer]
+    incr changed
+  }
+  dict for {inst buffer} $branches {
+    set cell [get_cells [$inst getName]]
+    set stage [expr {[arrival [$buffer findITerm Y] max] - [arrival [$buffer findITerm A] max]}]
+    if {[launch_arrival $cell] - [sram_arrival $cell] - $sram_clock_lead_ps <= $stage / 2} continue
+    dict set branches $inst [add_lead_buffer [[$buffer findITerm Y] getNet] [$buffer getLocation] all]
+    incr changed
+  }
+  if {$changed} continue
+
+  foreach inst [$block getInsts] {
+    if {![is_sram $inst] || [dict exists $branches $inst]} continue
+    set cell [get_cells [$inst getName]]
+    set shortfall [expr {$sram_clock_lead_ps - ([launch_arrival $cell] - [sram_arrival $cell])}]
+    if {$shortfall <= 0} continue
+    set sram_buffer [[net_driver [[sram_clock_pin $inst] getNet]] getInst]
+    set tap [$sram_buffer findITerm A]
+    set gate [[net_driver [$tap getNet]] getInst]
+    set is_gate [string match ICG* [[$gate getMaster] getName]]
+    if {$is_gate} { set tap [$gate findITerm CLK] }
+    lassign [lindex [nets_above $tap] 0] above time
+    if {$above eq "" || $shortfall < ([arrival $tap max] - $time) / 2} continue
+    if {$is_gate && ![dict exists $chains $gate]} {
+      foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal] && ![string match sram_clock_buffer_* [[$iterm getInst] getName]]} {
+          dict set chains $gate [list $iterm [arrival $iterm max] ""]
+          break
+        }
+      }
+    }
+    set old_net [$tap getNet]
+    $tap disconnect
+    $tap connect $above
+    remove_unloaded $old_net
+    if {$is_gate} {
+      # the move takes at least one stage from the gate's registers
+      lassign [dict get $chains $gate] reference target buffer
+      set from [expr {$buffer eq "" ? [[$gate findITerm GCLK] getNet] : [[$buffer findITerm Y] getNet]}]
+      dict set chains $gate [list $reference $target [add_lead_buffer $from [$gate getLocation]]]
+    }
+    incr changed
+  }
+  if {!$changed} break
+}
+
+estimate_parasitics -placement
+set report [open $report_dir/4_1_cts_sram_clocks.txt w]
+puts $report [format "%-36s %-48s %9s %9s %8s" sram tap launch_ps sram_ps lead_ps]
+foreach inst [$block getInsts] {
+  if {![is_sram $inst]} continue
+  set cell [get_cells [$inst getName]]
+  set buffer [[net_driver [[sram_clock_pin $inst] getNet]] getInst]
+  set tap_net [[[$buffer findITerm A] getNet] getName]
+  set gate [[net_driver [[$buffer findITerm A] getNet]] getInst]
+  if {[string match ICG* [[$gate getMaster] getName]]} { set tap_net [[[$gate findITerm CLK] getNet] getName] }
+  set launch [launch_arrival $cell]
+  set late [sram_arrival $cell]
+  puts $report [format "%-36s %-48s %9.1f %9.1f %8.1f" [$inst getName] $tap_net $launch $late [expr {$launch - $late}]]
+}
+puts $report "lead buffers $lead_buffers"
 close $report
+
 global_connect
 detailed_placement
 check_placement

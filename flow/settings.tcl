@@ -93,6 +93,9 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L}
 set sram_clock_buffer BUFx8_ASAP7_75t_L
+# SRAM clock lead over the earliest launching register, read at the slow corner of the tree stage
+set sram_clock_lead_ps 40
+set sram_branch_spacing 30.0
 
 # routing layers
 set signal_layers {M2 M7}
