@@ -974,6 +974,112 @@ module fkh_tb;
     send(desc, 30);
   endtask
 
+  function automatic void label_last(string label);
+    stimulus_queue[$].directed.label = label;
+  endfunction
+
+  // a TCP flow with the given bucket and signature, found by its zone
+  function automatic flow_t flow_by_zone(flow_t base, int bucket, logic [13:0] signature);
+    logic [HASH_W-1:0] start_hash;
+    logic [HASH_W-1:0] hash;
+    logic [HASH_W-1:0] column [16];
+    logic [KEY_W-1:0] unit;
+    logic [15:0] zone;
+    int start;
+
+    base.protocol = PROTO_TCP;
+    base.zone = '0;
+    start_hash = view_of(base).hash;
+    for (int j = 0; j < 16; j++) begin
+      unit = '0;
+      unit[8 + j] = 1'b1;
+      column[j] = flow_rules::toeplitz(unit, bench_secret);
+    end
+    start = $urandom();
+    for (int t = 0; t < 65536; t++) begin
+      zone = 16'(start + t);
+      hash = start_hash;
+      for (int j = 0; j < 16; j++)
+        if (zone[j])
+          hash ^= column[j];
+      if (int'(hash_bucket(hash)) != bucket || hash_signature(hash) != signature)
+        continue;
+      base.zone = zone;
+      if (view_of(base).hash != hash)
+        fail("zone search and model hash disagree");
+      return base;
+    end
+    fail($sformatf("no zone gives bucket %0d and signature %0d", bucket, signature));
+    return base;
+  endfunction
+
+  // a bank readback travels to its bank with its way as the signature and {way, bucket} as the handle,
+  // so entries with exactly those fields make each readback match an entry of its own handle. it must
+  // still not write back: a lookup to another bucket of the bank, accepted three edges later, reads in
+  // the cycle after the readback's compare, meets no contention and is offered at t+11
+  task automatic lookup_behind_entry_read();
+    logic [SECRET_W-1:0] secret;
+    table_t one_bank;
+    flow_t stored [WAYS];
+    flow_t other;
+    int bucket;
+    logic empty;
+    string entry_label;
+    string lookup_label;
+    longint spacing;
+
+    // with secret bit 32 alone, hash bit b is key bit 31-b: zone bits 15:9 give bucket bits 7:1
+    // and zone bits 8:0 give signature bits 0:8, while a TCP key keeps bucket bit 0 at zero
+    secret = '0;
+    secret[32] = 1'b1;
+    bench_secret = secret;
+    spaced(stimulus::secret_desc(secret));
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int i = 0; i < TABLE_SIZE; i++)
+        one_bank[i] = BANK_W'(bank);
+      bench_table = one_bank;
+      spaced(stimulus::table_desc(one_bank));
+      do begin
+        bucket = 2 * $urandom_range(BUCKETS / 2 - 1, 0);
+        empty = 1'b1;
+        for (int way = 0; way < WAYS; way++)
+          if (model_entry(bank, bucket, way) != '0)
+            empty = 1'b0;
+      end while (!empty);
+
+      for (int way = 0; way < WAYS; way++) begin
+        stored[way] = flow_by_zone(stimulus::random_flow(PROTO_TCP, 1'b0), bucket, 14'(way));
+        stored[way].handle = {3'b000, 2'(way), 8'(bucket)};
+        stored[way].state = 3'(1 + way);
+        spaced(stimulus::flow_desc(KIND_INSERT, stored[way], 1'b0));
+      end
+      other = flow_by_zone(stimulus::random_flow(PROTO_TCP, 1'b0), bucket ^ 2, 14'($urandom_range(511, 0)));
+
+      for (int way = 0; way < WAYS; way++) begin
+        entry_label = $sformatf("entry read of way %0d in bank %0d", way, bank);
+        lookup_label = $sformatf("lookup behind the entry read of way %0d in bank %0d", way, bank);
+        drain();
+        send(stimulus::entry_desc(bank, bucket, way));
+        label_last(entry_label);
+        send(stimulus::flow_desc(KIND_LOOKUP, other, 1'(way % 2)), 2);
+        label_last(lookup_label);
+        drain();
+        spacing = accept_edge_of[lookup_label] - accept_edge_of[entry_label];
+        if (spacing != 3)
+          fail($sformatf("%s accepted %0d edges after the entry read, 3 intended", lookup_label, spacing));
+        if (offer_edge_of[entry_label] - accept_edge_of[entry_label] != PLANNED_LATENCY)
+          fail($sformatf("%s offered after %0d cycles, %0d expected", entry_label,
+                         offer_edge_of[entry_label] - accept_edge_of[entry_label], PLANNED_LATENCY));
+        if (offer_edge_of[lookup_label] - accept_edge_of[lookup_label] != PLANNED_LATENCY)
+          fail($sformatf("%s offered after %0d cycles, %0d expected", lookup_label,
+                         offer_edge_of[lookup_label] - accept_edge_of[lookup_label], PLANNED_LATENCY));
+      end
+
+      for (int way = 0; way < WAYS; way++)
+        spaced(stimulus::flow_desc(KIND_DELETE, stored[way], 1'b1));
+    end
+  endtask
+
   task automatic run_latency();
     preload_flows(1);
     flows.shuffle();
@@ -996,6 +1102,7 @@ module fkh_tb;
     spaced(stimulus::table_desc(bench_table));
     spaced(stimulus::config_desc(4'd9));
     spaced(stimulus::flow_desc(KIND_LOOKUP, flows[0], 1'b1));
+    lookup_behind_entry_read();
     drain();
     $display("FIGURE latency_cycles %0d", worst_latency);
     if (latency_misses != 0)
@@ -1268,6 +1375,66 @@ module fkh_tb;
     read_flow_bucket(flow_m);
 
     every_way_of_every_bank();
+    handle_bits_every_way();
+  endtask
+
+  // each way of each bank holds a handle and then its complement, and is met by an insert and a delete
+  // whose handle differs in one bit, so every bit of every per-way handle compare is seen at 0 and at 1
+  task automatic handle_bits_every_way();
+    logic [12:0] patterns [WAYS] = '{13'h0a5a, 13'h1336, 13'h05c3, 13'h18e9};
+    flow_t flow [WAYS];
+    flow_t variant;
+    logic [13:0] avoid [$];
+    int bucket;
+    logic empty;
+
+    write_secret(stimulus::random_secret());
+    write_table(stimulus::balanced_table());
+    send(stimulus::epoch_desc(2'd1));
+    case_begin("handle_bits_every_way");
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      do begin
+        bucket = $urandom_range(BUCKETS - 1, 0);
+        empty = 1'b1;
+        for (int way = 0; way < WAYS; way++)
+          if (model_entry(bank, bucket, way) != '0)
+            empty = 1'b0;
+      end while (!empty);
+      avoid.delete();
+      for (int way = 0; way < WAYS; way++) begin
+        flow[way] = flow_in_bucket(stimulus::random_flow(PROTO_TCP, 1'($urandom_range(1, 0))), bank, bucket, avoid);
+        avoid.push_back(hash_signature(view_of(flow[way]).hash));
+        flow[way].state = 3'(1 + way);
+      end
+
+      for (int round = 0; round < 2; round++) begin
+        for (int way = 0; way < WAYS; way++) begin
+          flow[way].handle = round ? ~patterns[way] : patterns[way];
+          send(stimulus::flow_desc(KIND_INSERT, flow[way], 1'($urandom_range(1, 0))));
+          expect_none(STATUS_OK);
+        end
+
+        // one handle bit flipped, then the owner's delete empties the way
+        for (int way = 0; way < WAYS; way++) begin
+          for (int bit_index = 0; bit_index < 13; bit_index++) begin
+            variant = flow[way];
+            variant.handle[bit_index] = !variant.handle[bit_index];
+            variant.state = 3'd7;
+            send(stimulus::flow_desc(KIND_INSERT, variant, 1'($urandom_range(1, 0))));
+            expect_hit(flow[way], 2'd1, STATUS_COLLISION,
+                       $sformatf("insert with handle bit %0d flipped, way %0d of bank %0d", bit_index, way, bank));
+            send(stimulus::flow_desc(KIND_DELETE, variant, 1'($urandom_range(1, 0))));
+            expect_none(STATUS_MISS, $sformatf("delete with handle bit %0d flipped, way %0d of bank %0d", bit_index,
+                                               way, bank));
+          end
+          send(stimulus::flow_desc(KIND_DELETE, flow[way], 1'($urandom_range(1, 0))));
+          expect_hit(flow[way], 2'd1, STATUS_OK, $sformatf("delete by handle %h, way %0d of bank %0d", flow[way].handle,
+                                                           way, bank));
+        end
+      end
+      read_bucket(bank, bucket);
+    end
+    case_end();
   endtask
 
   // a full bucket in every bank: each way hit, a fifth flow refused, a freed way refilled
