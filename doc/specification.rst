@@ -372,9 +372,45 @@ excluded) and macros over the core area. The first estimate is:
 
 The Liberty areas of the macros are used as given (9,632 um2 for the twelve).
 At 52% the core is about 35,000 to 37,300 um2, and at 1.6:1 its sides are
-about 237 x 148 to 244 x 153 um. The trial floorplan derives its outline
-from the synthesized area in the same way. The outline is fixed by the first
-full pass and frozen with the RTL.
+about 237 x 148 to 244 x 153 um. The trial floorplan derived its outline
+from the synthesized area in the same way.
+
+The outline was frozen with the RTL, from run r04 of the first full pass,
+after the repair at global route. Detailed routing adds no cell, so these are
+the routed areas as the layout database gives them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - area
+   * - standard cells after routing, with buffers and the clock tree
+     - 9,802.1 um2
+   * - tap cells
+     - 213.2 um2
+   * - macros (LEF outlines of the twelve)
+     - 9,831.4 um2
+   * - total
+     - 19,846.7 um2
+
+At 52% this needs 38,167 um2 of core, which at 1.6:1 is 247.12 x 154.45 um.
+The width is rounded up to the 0.432 um placement grid and the height to the
+2.16 um row pair, which gives the frozen outline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - outline
+     - size
+   * - core
+     - 247.536 x 155.52 um (38,497 um2, 51.6% at the r04 areas)
+   * - die
+     - 251.856 x 159.84 um, with a 2.16 um margin on every side
+
+The floorplan takes the core size from ``core_size`` in ``flow/settings.tcl``
+and no longer derives it from the synthesized netlist.
 
 Macros
 ------
@@ -469,10 +505,10 @@ Bumps
 -----
 
 The bumps sit at 50 um pitch with 16 um pads, and the array is centred on
-the die. The die of 247.536 x 157.680 um holds five columns and three rows
+the die. The die of 251.856 x 159.840 um holds five columns and three rows
 of whole pads, 15 bumps in all. VDD and VSS alternate in a checkerboard with
 VDD on the south-west bump, which gives eight VDD and seven VSS bumps. The
-south-west bump centre lies 23.768 um east and 28.840 um north of the die's
+south-west bump centre lies 25.928 um east and 29.920 um north of the die's
 lower-left corner. The slice is placed on the chip's bump grid at that
 offset, which the integration notes state.
 
@@ -486,17 +522,17 @@ offset, which the integration notes state.
      - nets, west to east
      - feed points per bump
    * - 2
-     - 128.840
-     - 23.768, 73.768, 123.768, 173.768, 223.768
+     - 129.920
+     - 25.928, 75.928, 125.928, 175.928, 225.928
      - VDD VSS VDD VSS VDD
      - 9
    * - 1
-     - 78.840
+     - 79.920
      - same
      - VSS VDD VSS VDD VSS
      - 9
    * - 0
-     - 28.840
+     - 29.920
      - same
      - VDD VSS VDD VSS VDD
      - 9
@@ -649,11 +685,13 @@ interface allows. The bench runs are these:
    * - ``single_flow``
      - One flow back to back. Prints ``FIGURE single_flow_keys_per_kcycle``.
    * - ``latency``
-     - Isolated descriptors, including the first to each bank after idle.
+     - Isolated descriptors, including the first to each bank after idle,
+       and a lookup three cycles behind a bank readback in the same bank.
        Prints ``FIGURE latency_cycles``.
    * - ``config``
      - Writes, readbacks, inserts, deletes, collisions and malformed
-       descriptors.
+       descriptors, and inserts and deletes whose handle differs from the
+       stored one in a single bit, for every bit, way and bank.
    * - ``gather``
      - Every protocol rule and offset limit.
    * - ``hazard``
@@ -669,7 +707,17 @@ Every run that gives power prints its window as ``FIGURE power_start_ns`` and
 ``FIGURE power_end_ns``. Short scripts of the project cover the scan shift of
 every chain, a four-state reset simulation, the floorplan and scan targets,
 the power ratios, the gated-flop share, the SLVT share and the SRAM enables
-during idle.
+during idle. ``make signoff`` runs them after the whole ``signoff run``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a325570. The last change before it restructured
+the bank's compare and issue logic without changing its cycle behaviour,
+because the global route of the first full pass (run r03) found its compare and issue paths
+the slowest of the block. From the freeze on, an RTL change needs a reason
+from a report, a review or a failing test, given in its commit message, and CI
+also runs sign-off's coverage check.
 
 
 Ordering model results

@@ -40,7 +40,8 @@ set slvt_share_limit 0.35
 set core_utilization 0.52
 set core_aspect 1.6
 set cell_growth 1.10
-set core_size {}
+# frozen outline, derived in the specification from the routed areas of run r04
+set core_size {247.536 155.52}
 set core_margin 2.16
 set macro_grid_x 0.432
 set macro_grid_y 2.16

@@ -2,6 +2,7 @@ if {![info exists ::env(PLATFORM_DIR)]} { set ::env(PLATFORM_DIR) $::env(FLOW_HO
 if {![info exists ::env(LIB_DIR)]} { set ::env(LIB_DIR) $::env(PLATFORM_DIR)/lib/NLDM }
 source flow/settings.tcl
 set utilization_tolerance 0.04
+set routing_growth 0.24
 set aspect_tolerance 0.02
 set channel_tolerance 0.5
 set stray_share 0.001
@@ -80,9 +81,25 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {$area / (double($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
-verdict utilization \
-  [expr {abs($utilization - $core_utilization) > $utilization_tolerance ? [list "target [expr {100 * $core_utilization}]%"] : {}}] \
-  [format "%.1f%%" [expr {100 * $utilization}]]
+if {![llength $core_size]} {
+  verdict utilization \
+    [expr {abs($utilization - $core_utilization) > $utilization_tolerance ? [list "target [expr {100 * $core_utilization}]%"] : {}}] \
+    [format "%.1f%%" [expr {100 * $utilization}]]
+} else {
+  # frozen outline
+  # The outline was sized for the routed cells, so a placed database lies below the target by
+  # the growth still to come, at most routing_growth. A routed database meets the target.
+  set problems {}
+  lassign $core_size frozen_width frozen_height
+  if {abs([um [expr {$core_x1 - $core_x0}]] - $frozen_width) > 0.001 || abs([um [expr {$core_y1 - $core_y0}]] - $frozen_height) > 0.001} {
+    lappend problems "core is not the frozen $frozen_width x $frozen_height um"
+  }
+  set floor [expr {$core_utilization / (1 + $routing_growth)}]
+  if {$utilization < $floor - $utilization_tolerance || $utilization > $core_utilization + $utilization_tolerance} {
+    lappend problems [format "placed, expected %.1f%% to %.1f%%" [expr {100 * $floor}] [expr {100 * $core_utilization}]]
+  }
+  verdict utilization $problems [format "%.1f%% placed" [expr {100 * $utilization}]]
+}
 
 # macros
 proc sorted_instances {master_name} {

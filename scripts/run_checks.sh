@@ -27,8 +27,8 @@ fails() {
   ! "$@"
 }
 
-# sign-off: lock, design, bench and mutants
-check signoff signoff run signoff/fkh.toml -j "$NUM_THREADS" --only lock,design,bench,mutants --out build/signoff/ci
+# sign-off: lock, design, bench, mutants and coverage
+check signoff signoff run signoff/fkh.toml -j "$NUM_THREADS" --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 # documents
 for doc in doc/*.rst model/README.rst runs/*.rst; do
