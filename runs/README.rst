@@ -48,3 +48,13 @@ constraints. A dash means that the stage was not reached.
      - 17,451 after the first router pass
      - 9,697 cells, 9,831 macros, 52.9%
      - r03_first_full_pass.rst
+   * - r04
+     - 6f3a77a (RTL c8de06e)
+     - global route with repair; detailed routing stopped
+     - -29.2 (global route)
+     - -120.5
+     - +14.9, FF +1.5 (global route)
+     - 0
+     - 13,281 after the first router pass
+     - 9,802 cells, 213 taps, 9,831 macros, 53.2%
+     - r04_repair_at_global_route.rst
