@@ -22,6 +22,11 @@ model = ["models/fakeram_256x128.v"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
+[[allow]]
+what = "constant_output"
+names = ["res_data[410]", "res_data[411]", "res_data[412]", "res_data[413]", "res_data[414]", "res_data[415]", "res_data[416]", "res_data[417]", "res_data[418]", "res_data[419]", "res_data[420]", "res_data[421]", "res_data[422]", "res_data[423]", "res_data[424]", "res_data[425]", "res_data[426]", "res_data[427]", "res_data[428]", "res_data[429]", "res_data[430]", "res_data[431]", "res_data[432]", "res_data[433]", "res_data[434]", "res_data[435]", "res_data[436]", "res_data[437]", "res_data[438]", "res_data[439]", "res_data[440]", "res_data[441]", "res_data[442]", "res_data[443]", "res_data[444]", "res_data[445]", "res_data[446]", "res_data[447]"]
+reason = "bits 410 to 447 of the result word are reserved and always 0, as the interface defines them"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
