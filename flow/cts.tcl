@@ -47,6 +47,32 @@ foreach inst [$block getInsts] {
 # tree
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
   -repair_clock_nets
+
+# leaf buffers beside their registers
+# The tree builder left a few leaf buffers up to 90 um from the registers they drive, which put
+# those registers' clock slew over its limit. Such a buffer moves to the centre of its registers.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $clock_buffers} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set x 0.0
+  set y 0.0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![[[$iterm getInst] getMaster] isSequential]} { set loads 0; break }
+    lassign [center $iterm] sink_x sink_y
+    set x [expr {$x + $sink_x}]
+    set y [expr {$y + $sink_y}]
+    incr loads
+  }
+  if {!$loads} continue
+  set x [expr {$x / $loads}]
+  set y [expr {$y / $loads}]
+  lassign [$inst getLocation] buffer_x buffer_y
+  if {abs($buffer_x - $x) + abs($buffer_y - $y) < $leaf_distance * $dbu} continue
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+}
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 

@@ -11,13 +11,20 @@ timing_report 5_1_grt_before_repair
 # Wires came out about twice as long as the placement estimate, and the clock about 50 ps
 # later, so setup is repaired again here. The new cells are legalized and their nets rerouted
 # after each step.
-repair_design
+# The routed wires add slew, so repair_design keeps a margin under the limit.
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin 0 -skip_pin_swap -max_passes 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion.rpt
 estimate_parasitics -global_routing
 
+repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0
+
+# scan inputs
+# Shift mode times the scan inputs with no input delay against the same tree, which the
+# functional constraints leave false, so their hold is repaired with the false path taken off.
+unset_path_exceptions -from [get_ports {scan_in[*]}]
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0
 global_route -start_incremental
 detailed_placement

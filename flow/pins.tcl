@@ -18,7 +18,7 @@ proc on_track {x} {
   return [expr {$pin_track_offset + $pin_track_pitch * round(($x - $pin_track_offset) / $pin_track_pitch)}]
 }
 
-set pin_size [list $pin_track_pitch [expr {4 * $pin_track_pitch}]]
+set pin_size [list $pin_width [expr {4 * $pin_track_pitch}]]
 set south_y [expr {[lindex $pin_size 1] / 2}]
 set north_y [expr {$die_y1 - [lindex $pin_size 1] / 2}]
 

@@ -60,6 +60,8 @@ set pin_pitch 0.22
 set pin_corner 10.0
 set north_pin_pitch 0.144
 set pin_track_pitch 0.048
+# one M5 wire wide: M5.W.3 forbids even multiples of the 24 nm minimum width
+set pin_width 0.024
 set pin_track_offset 0.012
 
 # power grid
@@ -94,6 +96,8 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L}
 set sram_clock_buffer BUFx8_ASAP7_75t_L
+# a leaf buffer further than this from the centre of its registers is moved to it
+set leaf_distance 20.0
 # SRAM clock lead over the earliest launching register, read at the slow corner of the tree stage
 set sram_clock_lead_ps 40
 set sram_branch_spacing 30.0
