@@ -320,6 +320,16 @@ uncertainty, so no hold buffers are planned on the address and data pins.
 Setup into the SRAM pins loses the same lead, and paths into the gate
 enables, whose clock also leads, are budgeted for it.
 
+The tree builder balances every gate to one latency, and most registers that
+launch into a bank SRAM sit under the bank's write-back and capture gates,
+so the bank gate's own output comes no earlier than they do. The flow
+therefore moves each bank gate's clock input up the root tree until its SRAM
+leads the earliest launching register by 40 ps at SS, and gives the gate's
+registers their latency back through a buffer chain after the gate. Each key
+SRAM gets its own buffered branch from the root. Measured at FF on the routed
+database of run r05, the lead is 0.7 to 58.5 ps, and hold at every SRAM data
+pin has 15.5 to 51.7 ps of slack.
+
 The port registers sit on one balanced branch along the south edge.
 
 

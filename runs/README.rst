@@ -58,3 +58,13 @@ constraints. A dash means that the stage was not reached.
      - 13,281 after the first router pass
      - 9,802 cells, 213 taps, 9,831 macros, 53.2%
      - r04_repair_at_global_route.rst
+   * - r05
+     - 77e233c, fill 67ad84a
+     - GDS and a whole sign-off run (SIGNOFF FAIL, 21 checks passed)
+     - -29.2 (sign-off, SS)
+     - -31.1
+     - func +1.4 (FF), shift -73.2 (SS)
+     - 0
+     - 0 router markers; 998 of M5.W.3 in the sampled deck windows
+     - 9,440 cells, 215 taps, 9,831 macros, 50.6%
+     - r05_frozen_pass.rst
