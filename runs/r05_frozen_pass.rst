@@ -136,10 +136,24 @@ Causes
   stage. The scan inputs are false in the functional constraints, so no hold
   repair saw them. The slews are left from repair on global-route wires. The
   clock slews sit on leaf nets whose buffer stands up to 90 um from its
-  registers (``clknet_4_10__leaf_clk_regs``). The ECO stage of the next run
-  repairs each of these on the extracted wires.
+  registers (``clknet_4_10__leaf_clk_regs``), as the tree builder placed it.
+  Commit e8fcc5a moves such leaf buffers to their registers in the tree stage,
+  repairs slew with a 20% margin at global route, and repairs the scan
+  inputs' hold there with their functional false path taken off.
 - drc: pins were drawn 48 nm wide, twice M5's minimum width. ``flow/pins.tcl``
-  now draws them one wire wide, and the ECO narrows them on this database.
+  now draws them one wire wide.
 - ir: the VSS peak lies at the east end of the key SRAM row, about 30 um from
   the nearest VSS bump, where only VDD bumps stand close. The grid or the
   bump phase must change, which needs a new floorplan.
+
+ECO on the routed database
+==========================
+
+An ECO script was tried on this database: extraction, the same repairs on
+the extracted wires, narrowed pins and moved leaf buffers, then legalization
+of the changed cells only, an incremental global route and a detailed route
+of the 2,203 changed nets. It repaired 3 setup endpoints, 62 slews and 332
+hold endpoints (365 hold buffers), but the detailed route climbed to
+1,593,407 markers by 70% of its first iteration, with 43 GB in use, and was
+stopped. The cause was not found, so the fixes went into the flow instead
+(run r06), and no ECO stage is part of the flow yet.
