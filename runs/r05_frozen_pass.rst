@@ -152,8 +152,9 @@ ECO on the routed database
 An ECO script was tried on this database: extraction, the same repairs on
 the extracted wires, narrowed pins and moved leaf buffers, then legalization
 of the changed cells only, an incremental global route and a detailed route
-of the 2,203 changed nets. It repaired 3 setup endpoints, 62 slews and 332
-hold endpoints (365 hold buffers), but the detailed route climbed to
+of the 2,203 changed nets. Repair found 3 setup endpoints, 62 slew
+violations and 332 hold endpoints, and inserted 365 hold buffers, but the
+detailed route climbed to
 1,593,407 markers by 70% of its first iteration, with 43 GB in use, and was
 stopped. The cause was not found, so the fixes went into the flow instead
 (run r06), and no ECO stage is part of the flow yet.
