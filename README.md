@@ -2,51 +2,68 @@
 
 Titmouse-FKH is the flow-key extraction and hash slice of a stateful firewall ASIC. It takes one 640-bit header descriptor per cycle from the extension-chain walker, gathers the layer-4 fields, orders the two endpoints into a direction-free 320-bit key, hashes the key with a 352-bit Toeplitz secret, looks the flow up in six 256x128 bucket banks and returns key, hash, hit and connection handle in descriptor order on a 448-bit result link. It is hardened in ASAP7 as one flat block at 909 ps (1.1 GHz), with six bank SRAMs and six 64x64 key SRAMs.
 
-![placed design, run r02](runs/img/place_small.png)
+![routed design, run r05](runs/img/r05_route_small.png)
 
-Detailed placement of run r02 (commit 740b42d): three mirrored bank pairs along the north edge, the key SRAMs in the south-east, the pins of both links on the south edge.
+Routed design of run r05 (flow of commit 77e233c): three mirrored bank pairs along the north edge, the key SRAMs in the south-east, the pins of both links on the south edge.
 
 ## Status
 
-The design is not signed off. The RTL, testbench, constraints and the flow through global routing have run. The first pass (run r03) stitched the scan chains, built the clock tree and routed globally with no overflow, but detailed routing had not finished when this commit was made, so there is no routed database, GDS or whole sign-off run yet.
+The design is not signed off. The RTL is frozen at commit a325570, and the outline is frozen at a core of 247.536 x 155.52 um (die 251.856 x 159.84 um), derived in the specification from the routed areas of run r04. Run r05 took the frozen RTL to a routed, streamed database with no router marker and through one whole `signoff run`: SIGNOFF FAIL, 21 checks passed, and every miss is listed in `signoff/pending` with its figure. The flow fixes for the misses of r05 are in commit e8fcc5a and have not yet been through a whole run.
+
+Figures below come from run r05 (flow of commit 77e233c, sign-off at commit 2b3e7f2, `runs/r05_frozen_pass.rst`) unless the row says otherwise.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| clock (SS, 0.63 V, 100 C, 5% OCV) | 909 ps, setup WNS no worse than -45 ps at placement | WNS +6.2 ps, TNS 0, placed, ideal clocks | 740b42d, r02 |
-| setup after the tree | WNS no worse than 0 | +3.2 ps after repair (placement parasitics); -209.8 ps at global route, not repaired | c8de06e, r03 |
-| hold at FF | met after the tree | +6.6 ps after repair; -22.6 ps at global route | c8de06e, r03 |
-| SRAM clock lead at FF | positive, planned hold margin | negative at every SRAM (-16 to -75 ps); hold met by buffers | c8de06e, r03 |
-| latency without bank contention | at most 13 cycles | 11 cycles (bench `latency`) | c8de06e, bench |
-| sustained rate, random flows | at least 850 keys per 1,000 cycles | 975 (bench `workload`, six banks) | c8de06e, bench |
-| rate on one flow | 250 keys per 1,000 cycles | 250 (bench `single_flow`) | c8de06e, bench |
-| instances | about 50,000 planned | 60,458 after synthesis at six banks; 71,436 cells placed | fcf55ef r01; 740b42d r02 |
-| outline | 1.6:1 at 52% utilization | trial core from 52% at 1.6:1; 52.9% after the tree and repair | c8de06e, r03 |
-| global route overflow | 0 | 0 on M2 to M7 (23.7% usage) | c8de06e, r03 |
-| scan chains | 16, balanced within one flop | 16 of 520 or 521 flops; own shift simulation passes on the global-route netlist | c8de06e, r03 |
-| static IR drop | 2.4% at measured full load | not run | |
-| idle and quarter-load power | at most 15% and 40% of full load | not run | |
-| flops behind clock gates | at least 92% | 97.8% on the placed database (before the tree) | 740b42d, r02 |
-| SLVT cells | at most 35% | 2.1% placed | 740b42d, r02 |
-| coverage, mutants | 90% lines and branches; sign-off bars | lines 313 of 313, branches 116 of 116; mutants 29 of 30 and 19 of 20 | ca5a86b, signoff `--only mutants,coverage` |
+| setup, func (SS / TT / FF) | slack not negative | -29.2 ps (3 endpoints) / +148.8 / +198.5 ps | 77e233c, r05 sign-off |
+| hold, func (SS / TT / FF) | slack not negative | +16.2 / +8.2 / +1.4 ps | 77e233c, r05 sign-off |
+| setup, shift (SS) | slack not negative | +2,954.8 ps | 77e233c, r05 sign-off |
+| hold, shift (SS / TT / FF) | slack not negative | -73.2 / -59.6 / -52.5 ps, scan inputs only | 77e233c, r05 sign-off |
+| port skew | within 45.5 ps of the mean arrival | 32.5 ps at SS, 27.7 at TT, 25.6 at FF | 77e233c, r05 sign-off |
+| clock slew (TT) | at most 60 ps | 131 ps at 48 pins behind one far leaf buffer | 77e233c, r05 sign-off |
+| data slew | at most 320 ps | 452 ps worst, 186 pins over at SS | 77e233c, r05 sign-off |
+| SRAM clock lead at FF | positive, hold met at the SRAM pins | 0.7 to 58.5 ps; SRAM-pin hold +15.5 to +51.7 ps | 77e233c, r05 final report |
+| latency without bank contention | at most 13 cycles | 11 cycles | ff455d7, bench `latency` |
+| sustained rate, random flows | at least 850 keys per 1,000 cycles | 975 | ff455d7, bench `workload` |
+| rate on one flow | 250 keys per 1,000 cycles | 250 | ff455d7, bench `single_flow` |
+| instances | 100,000 at most (plan about 50,000) | 57,610 synthesized, 70,297 placed with taps, buffers and tree | 77e233c, r05 |
+| outline | 1.6:1 at 52% utilization | core 247.536 x 155.52 um; 50.6% with the frozen RTL | 77e233c, r05 |
+| cell and macro area | | 9,440.2 um2 cells, 214.7 um2 taps, 9,831.4 um2 macros | 77e233c, r05 |
+| global route overflow | 0 | 0 (21.8% usage) | 77e233c, r05 |
+| detailed route | no violation | 0 router markers; DRC deck: 998 M5.W.3 markers at the pins in the sampled windows | 77e233c, r05 sign-off |
+| LVS, routing, placement, grid | pass | pass | 77e233c, r05 sign-off |
+| static IR drop | at most 2.4% at measured full load | VDD 2.27% (14.3 mV), VSS 2.98% (18.7 mV) | 77e233c, r05 sign-off |
+| power, workload at SS | | 84.74 mW total in sign-off; 23.80 mW of standard cells in the own runs | 77e233c, r05 |
+| idle and quarter-load power | at most 15% and 40% of full load (standard cells) | 10.0% (2.37 mW) and 33.5% (7.98 mW) | 77e233c, r05, `scripts/power.sh` |
+| SRAMs enabled while idle | none | none (12 SRAMs, 9 enables read) | 77e233c, r05, `scripts/idle_sram.py` |
+| flops behind clock gates | at least 92% | 97.85% (8,242 of 8,423) | 77e233c, r05, `scripts/cell_shares.tcl` |
+| SLVT cells | at most 35% | 0.68% | 77e233c, r05, `scripts/cell_shares.tcl` |
+| scan chains | 16, balanced within one flop | 16; own shift simulation on the routed netlist: see the run record | 77e233c, r05 |
+| coverage | 90% of lines and branches | 336 of 336 lines, 125 of 125 branches | ff455d7, sign-off `coverage` |
+| mutants | sign-off bars | 28 of 30, 19 of 20 in control logic | 77e233c, r05 sign-off |
 
-Closed (issues of the trial netlist and of the second plan review):
-- The whole RTL at full size, one module per file: `fkh`, `fkh_pkg`, `fkh_ingress`, `fkh_gather`, `fkh_normalize`, `fkh_toeplitz`, `fkh_config`, `fkh_dispatch`, `fkh_bank` (`NUM_BANKS` = 6, set from the first synthesis, see `runs/r01_first_synthesis.rst`), `fkh_reorder` and the SRAM, clock-gate and synchronizer wrappers.
-- `doc/interface.rst`, `doc/specification.rst`, `doc/design_review.rst`, and the two Murphi models under `model/` (`make model`, outside CI).
-- The testbench `tb/fkh_tb.sv` with its sequential reference model `tb/fkh_model_pkg.sv`: all ten runs pass in `signoff run --only bench`, including the directed cases of a signature collision, an insert with state 0 and an epoch write behind queued hits, and the Toeplitz verification rows in `tests/cases/`.
-- The four-state reset simulation (`scripts/xcheck.sh`, Icarus on the RTL as elaborated by Yosys, because Icarus cannot read every construct of the RTL), which fails without reset as it must.
-- Constraints for `func` and `shift`, and the make-driven flow from synthesis through scan stitching, the clock tree and global routing, with content-hash restarts.
-- CI: sign-off's lock, design, bench and mutants; lint; the four-state check; the flow through global placement with its checks for unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies; `signoff run --early` on the placed database; the floorplan and scan check, and every own check against its bad input.
+The IR maps of both rails are `runs/img/r05_ir_VDD.png` and `runs/img/r05_ir_VSS.png`, drawn by `scripts/ir_picture.py` from the sign-off node voltages. SRAM power and every timing path through an SRAM rest on the kit's abstract, typical-only SRAM views, so those figures are estimates.
 
-Open:
-- Mutant survivors (29 of 30 caught overall, 19 of 20 in control logic, at ca5a86b): the reset term of bank 0's credit counter in `fkh_dispatch` changes nothing at any output, because the counter's update overrides it whenever the slice is out of reset, but sign-off's prover cannot model the design's memories and leaves it a survivor. The scan-enable term of the key SRAM write in `fkh_key_sram` shows only at the macro pins while `scan_en` is high, where the interface defines no result, so no bench test can see it.
-- `signoff/pending` is empty: both of its earlier rows (the false path to `scan_out` and the unstitched chains) pass since the chains are stitched. The functional constraints now also carry a commented false path from `scan_in`, whose only endpoints are the first flops' scan inputs.
-- The rest of the first full pass: detailed routing, fill, the final database, GDS, SPEF, the hand-off views and a whole `signoff run` (make targets `route`, `fill`, `final`, `gds`, `views` exist; `final` and the views have not run on a routed database). Setup at global route (-209.8 ps, bank compare to write-back word, bank results across the block into the retire unit) and FF hold at global route (-22.6 ps) are not repaired.
-- The clock tree does not yet give the SRAMs their planned clock lead: every SRAM is clocked after the registers that drive it (runs/r03), and the output-buffer registers sit about 56 ps from the mean port arrival against the 45 ps allowance.
-- Power from the three power runs: `scripts/power.sh` builds the bench with a dump wrapper (`tb/fkh_power_dump.sv`), but a trial on the RTL wrote a value change dump that held only the bank hierarchy, so no power figure has been made yet. Also open: the sign-off IR check with the bump feed points (a pre-route estimate gave 14.7 mV on VDD and 15.0 mV on VSS against 15.1 mV), RTL freeze with the derived outline.
+Closed:
+- The whole RTL at full size, one module per file, frozen at a325570 (`doc/specification.rst`, section Verification, RTL freeze). From the freeze on, an RTL change needs a reason from a report, a review or a failing test.
+- The testbench with its sequential reference model. All ten runs pass in sign-off, on the RTL, the synthesized and the routed netlist (gatesim 20 of 20).
+- The make-driven flow from synthesis to GDS with content-hash restarts: scan swap and stitch, the clock tree with the SRAM lead, repair at SS and FF after the tree and again at global route, detailed route, fill, extraction, the stream with the platform's layer map, and the hand-off views.
+- `make signoff`, which runs the whole `signoff run` and the own checks on the final database (`scripts/signoff_level.sh`).
+- CI: sign-off's lock, design, bench, mutants and coverage; lint; the four-state check; the flow through global placement with its checks; `signoff run --early`; the floorplan and scan check; every own check against its bad input.
+
+Open (each in `signoff/pending` or below):
+- Setup at SS (-29.2 ps, three hash-stage endpoints), shift-mode hold from the scan inputs (-73.2 ps), data slew (186 pins) and clock slew (48 pins): the flow of e8fcc5a repairs each of them, but no whole run has used it yet.
+- DRC: the pins were drawn 48 nm wide, which M5.W.3 forbids. `flow/pins.tcl` now draws them 24 nm wide (e8fcc5a).
+- IR drop on VSS, 2.98% against 2.4%, at the east end of the key SRAM row. The grid or the bump phase must change in the next floorplan.
+- `rtl`: sign-off cannot read the RTL's unpacked register arrays (a tool limitation). `scripts/rtl_equiv.sh` stands in for it, together with sign-off's `equiv` check.
+- `record`: `runs/signoff.csv` is to be written by a passing run with `--record`.
+- No ECO stage: an ECO on the routed r05 database was tried and its incremental detailed route diverged (1.6 million markers), see `runs/r05_frozen_pass.rst`.
+- Mutant survivors: the readback-select term in `fkh_config` (kind 14 is malformed and never loads the readback register, so it shows only with `scan_en` high), the scan-enable term of the key SRAM write (seen only at the macro pins with `scan_en` high) and the credit reset in `fkh_dispatch` (overridden out of reset; the prover cannot model the RTL's memories).
+- The power runs leave 461 standard-cell outputs (0.66%) and the SRAM data outputs without activity, because OpenROAD does not carry the dump's activity across the SRAMs' clock-to-output arcs, so full-load power reads slightly low.
+- The key SRAMs are clocked from the ungated root, which the abstract SRAM view charges at about 5.9 mW each in idle. Their own clock gate would save it; the standard-cell idle ratio does not count it.
 
 ## Tools
 
-The project needs the machine's `signoff` command (the project's sign-off: only its SIGNOFF PASS signs the design off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, ImageMagick (`convert`, for the layout picture), rumur (Debian package, for `make model` only) and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`.
+The project needs the machine's `signoff` command (the project's sign-off: only its SIGNOFF PASS signs the design off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, ImageMagick (`convert`, for the layout picture), Python 3 with NumPy (for the IR pictures), rumur (Debian package, for `make model` only) and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`.
 
 ## Test command
 
@@ -56,7 +73,7 @@ It takes about ten minutes at four threads. `.ci/run` installs what is missing a
 
 ## Make targets
 
-`make synth`, `floorplan`, `scan`, `place`, `repair`, `detail`, `cts`, `cts-repair`, `grt`, `route`, `fill`, `final`, `gds` (each restarts from the stage whose inputs changed), the views `lef`, `liberty`, `netlist`, `spef`, `sdc` and `views`, and `ci`, `early`, `check-floorplan`, `check-floorplan-bad`, `scan-shift` and `model`. `BUILD_DIR` (default `build/fkh`) and `NUM_THREADS` (default 4) are set on the command line.
+`make synth`, `floorplan`, `scan`, `place`, `repair`, `detail`, `cts`, `cts-repair`, `grt`, `route`, `fill`, `final`, `gds` (each restarts from the stage whose inputs changed), the views `lef`, `liberty` (`liberty-ss` and `liberty-ff`, each written in a session with one corner loaded), `netlist`, `spef`, `sdc` and `views`, `signoff` (the whole sign-off run and the own checks on the final database), and `ci`, `early`, `check-floorplan`, `check-floorplan-bad`, `scan-shift` and `model`. `BUILD_DIR` (default `build/fkh`, which sign-off reads) and `NUM_THREADS` (default 4) are set on the command line. A pass from synthesis to GDS takes about 80 minutes on 12 threads and about 30 GB in detailed routing.
 
 ## Layout of the repository
 
@@ -66,7 +83,7 @@ It takes about ten minutes at four threads. `.ci/run` installs what is missing a
 | `models/` | simulation models of the SRAMs and the ICG cell |
 | `tb/` | testbench, reference model, four-state, scan shift and power-dump benches |
 | `model/` | Murphi models of the bank ordering protocol |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, design review and integration notes |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | test command, CI flow checks and the project's own checks |
