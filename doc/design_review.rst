@@ -135,3 +135,31 @@ specification, section Verification.
      - The epoch is captured at dispatch and carried with each request to the
        compare stage.
      - ``hazard`` run
+
+Layout results
+==============
+
+Rows R8 to R10 rest on layout runs. Run r05, the first routed pass of the
+frozen RTL, gave these results:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - item
+     - result
+     - status
+   * - R8
+     - Paths into the gate enables, the request capture and the SRAM pins
+       met at global route (gate enables +7.2 ps, SRAM inputs +5.1 ps). In
+       sign-off the only setup miss at SS was three hash-stage endpoints
+       (-29.2 ps).
+     - met for the paths of R8
+   * - R9
+     - 9,440 um2 of standard cells after routing with the six-bank RTL,
+       against the 9,500 um2 estimate.
+     - met
+   * - R10
+     - The sign-off IR run with the bump feed points gave 2.27% on VDD and
+       2.98% on VSS. The VSS peak lies at the east end of the key SRAM row.
+     - open, listed in the pending list
