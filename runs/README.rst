@@ -68,3 +68,13 @@ constraints. A dash means that the stage was not reached.
      - 0 router markers; 998 of M5.W.3 in the sampled deck windows
      - 9,440 cells, 215 taps, 9,831 macros, 50.6%
      - r05_frozen_pass.rst
+   * - r06
+     - e8fcc5a
+     - GDS and a whole sign-off run (SIGNOFF FAIL, 22 checks passed)
+     - +0.6 (sign-off, SS)
+     - 0
+     - func -6.1 (FF), shift -44.3 (SS)
+     - 0
+     - 0
+     - 9,415 cells, 215 taps, 9,831 macros, 50.6%
+     - r06_flow_fixes.rst
