@@ -95,6 +95,9 @@ Own checks on the routed netlist with its extracted parasitics at SS:
    quarter  7.967 mW   PASS quarter over workload 0.335 (limit 0.40)
    idle     2.371 mW   PASS idle over workload 0.100 (limit 0.15)
    PASS no SRAM enabled in the idle window
+   flops 8423 gated 8242 share 0.9785 (at least 0.92)
+   cells 69750 slvt 468 share 0.0067 (at most 0.35)
+   SCAN PASS 16 chains, 1118 shift cycles
 
 The power runs left 142 standard-cell outputs and the 1,152 SRAM data
 outputs without activity, so full-load power reads slightly low.

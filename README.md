@@ -35,9 +35,9 @@ Figures below come from run r06 unless the row says otherwise.
 | power, workload at SS | | 84.71 mW total in sign-off; 23.78 mW of standard cells in the own runs | e8fcc5a, r06 |
 | idle and quarter-load power | at most 15% and 40% of full load (standard cells) | 10.0% (2.37 mW) and 33.5% (7.97 mW) | e8fcc5a, r06, `scripts/power.sh` |
 | SRAMs enabled while idle | none | none (12 SRAMs, 9 enables read) | e8fcc5a, r06, `scripts/idle_sram.py` |
-| flops behind clock gates | at least 92% | 97.85% (8,242 of 8,423) | 77e233c, r05, `scripts/cell_shares.tcl` |
-| SLVT cells | at most 35% | 0.68% | 77e233c, r05, `scripts/cell_shares.tcl` |
-| scan chains | 16, balanced within one flop | 16; own shift simulation passes on the routed netlist (1,118 shift cycles) | 77e233c, r05, `scripts/scan_shift.sh` |
+| flops behind clock gates | at least 92% | 97.85% (8,242 of 8,423) | e8fcc5a, r06, `scripts/cell_shares.tcl` |
+| SLVT cells | at most 35% | 0.67% (468 of 69,750) | e8fcc5a, r06, `scripts/cell_shares.tcl` |
+| scan chains | 16, balanced within one flop | 16; own shift simulation passes on the routed netlist (1,118 shift cycles) | e8fcc5a, r06, `scripts/scan_shift.sh` |
 | coverage | 90% of lines and branches | 336 of 336 lines, 125 of 125 branches | e8fcc5a, r06 sign-off |
 | mutants | sign-off bars | 28 of 30, 19 of 20 in control logic | e8fcc5a, r06 sign-off |
 
