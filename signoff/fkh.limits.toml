@@ -54,11 +54,12 @@ load_ff = 4.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# SRAMs at full load: a bank is read and written back once every eight cycles each,
-# 0.2 + 0.25 * (4.0 - 0.2) = 1.15 mW; a key SRAM is written and read every cycle, 1.0 mW
+# SRAMs at full load with six banks: a bank is read and written back once every six cycles
+# each, 0.2 + (2 / 6) * (4.0 - 0.2) = 1.47 mW; a key SRAM is written and read every cycle,
+# 1.0 mW. Sign-off adds these to whatever power the SRAM views' own Liberty gives.
 [power]
 corner = "SS"
-macro_mw.fakeram_256x128 = 1.15
+macro_mw.fakeram_256x128 = 1.47
 macro_mw.fakeregfile_64x64 = 1.0
 
 [[goal]]
@@ -72,3 +73,8 @@ min = 250
 [[goal]]
 figure = "bench_latency_cycles"
 max = 13
+
+# outline frozen with the RTL: a die of 251.856 x 159.84 um around a 1.6:1 core at 52%
+[[goal]]
+figure = "die_area_um2"
+max = 40257
