@@ -49,30 +49,94 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink
   -repair_clock_nets
 
 # leaf buffers beside their registers
-# The tree builder left a few leaf buffers up to 90 um from the registers they drive, which put
-# those registers' clock slew over its limit. Such a buffer moves to the centre of its registers.
+# The tree builder left leaf buffers up to 90 um from the registers they drive, which put those
+# registers' clock slew over its limit. Such a buffer moves to the centre of its registers, and
+# its dummy load (clkload*) moves with it. A leaf whose registers still spread wider than
+# leaf_span is split in two along its longer side, the second half on a copy of the buffer.
+proc leaf_registers {net} {
+  set registers {}
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match clkload* [$inst getName]]} {
+      lappend dummies $inst
+    } elseif {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
+      lappend registers $iterm
+    } else {
+      return {}
+    }
+  }
+  return [list $registers $dummies]
+}
+
+proc centre_of {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [center $iterm] sink_x sink_y
+    set x [expr {$x + $sink_x}]
+    set y [expr {$y + $sink_y}]
+  }
+  return [list [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]]
+}
+
+proc place_leaf {inst dummies iterms} {
+  lassign [centre_of $iterms] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  foreach dummy $dummies {
+    $dummy setLocation $x $y
+    $dummy setPlacementStatus PLACED
+  }
+}
+
+set leaves {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $clock_buffers} continue
   set net [[$inst findITerm Y] getNet]
   if {$net eq "NULL"} continue
-  set x 0.0
-  set y 0.0
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    if {![[[$iterm getInst] getMaster] isSequential]} { set loads 0; break }
-    lassign [center $iterm] sink_x sink_y
-    set x [expr {$x + $sink_x}]
-    set y [expr {$y + $sink_y}]
-    incr loads
+  lassign [leaf_registers $net] registers dummies
+  if {![llength $registers]} continue
+  lappend leaves [list $inst $net $registers $dummies]
+}
+
+set moved_leaves 0
+set split_leaves 0
+while {[llength $leaves]} {
+  set leaves [lassign $leaves leaf]
+  lassign $leaf inst net registers dummies
+  set xs [lmap iterm $registers { lindex [center $iterm] 0 }]
+  set ys [lmap iterm $registers { lindex [center $iterm] 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height > $leaf_span * $dbu && [llength $registers] > 1} {
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -command [list apply {{axis a b} {
+      expr {[lindex [center $a] $axis] - [lindex [center $b] $axis]}
+    }} $axis] $registers]
+    set half [expr {[llength $sorted] / 2}]
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split$split_leaves]
+    set copy_net [odb::dbNet_create $block [$net getName]_split$split_leaves]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm [lrange $sorted $half end] {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    incr split_leaves
+    lappend leaves [list $inst $net [lrange $sorted 0 [expr {$half - 1}]] $dummies] \
+      [list $copy $copy_net [lrange $sorted $half end] {}]
+    continue
   }
-  if {!$loads} continue
-  set x [expr {$x / $loads}]
-  set y [expr {$y / $loads}]
+  lassign [centre_of $registers] x y
   lassign [$inst getLocation] buffer_x buffer_y
   if {abs($buffer_x - $x) + abs($buffer_y - $y) < $leaf_distance * $dbu} continue
-  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  place_leaf $inst $dummies $registers
+  incr moved_leaves
 }
+puts "leaf buffers: $moved_leaves moved, $split_leaves split"
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 
