@@ -102,6 +102,7 @@ module fkh_tb;
   int errors;
   logic armed;
   logic reset_window;
+  logic scanning;
   longint release_edge;
   longint ready_edge;
   longint first_accept_edge;
@@ -224,6 +225,14 @@ module fkh_tb;
       finish_run();
     end
 
+    // scan use leaves every flop arbitrary until the reset that must follow it
+    if (scanning) begin
+      hold_previous = 1'b0;
+      head_seen = 1'b0;
+      last_progress_edge = current_edge;
+      return;
+    end
+
     // in reset
     if (!rst_n) begin
       if (desc_ready)
@@ -326,6 +335,8 @@ module fkh_tb;
   // driving on the falling edge
 
   function automatic void drive();
+    if (scanning)
+      return;
     if (offer_active && offer_taken)
       offer_active = 1'b0;
     offer_taken = 1'b0;
@@ -376,7 +387,7 @@ module fkh_tb;
     logic reset_before;
 
     #(PROBE_NS / 2.0);
-    if (!armed || !ready_probe) begin
+    if (!armed || !ready_probe || scanning) begin
       #(PROBE_NS / 2.0);
       return;
     end
@@ -2070,6 +2081,7 @@ module fkh_tb;
       default: @(posedge clk);
     endcase
     rst_n = 1'b0;
+    scanning = 1'b0;
     stimulus_queue.delete();
     offer.desc = first;
     offer.gap = 0;
@@ -2089,6 +2101,27 @@ module fkh_tb;
     @(negedge clk);
     rst_n = 1'b1;
     release_edge = edge_count;
+  endtask
+
+  // scan use in mid-traffic, with random levels on the links. every clock gate is open, so the flops
+  // end in no defined state, and the ports are judged again only after the reset that must follow
+  task automatic scan_window(int cycles);
+    @(negedge clk);
+    scanning = 1'b1;
+    stimulus_queue.delete();
+    offer_active = 1'b0;
+    offer_taken = 1'b0;
+    gap_count = 0;
+    stall_count = 0;
+    scan_en = 1'b1;
+    repeat (cycles) begin
+      desc_valid = 1'($urandom_range(1, 0));
+      desc_data = stimulus::noise();
+      res_ready = 1'($urandom_range(1, 0));
+      @(negedge clk);
+    end
+    scan_en = 1'b0;
+    desc_valid = 1'b0;
   endtask
 
   // results held back for lookups that all go to one bank, which a reset must not change
@@ -2125,7 +2158,7 @@ module fkh_tb;
   endtask
 
   task automatic run_reset();
-    int delays [6] = '{1, 4, 9, 14, 31, 57};
+    int delays [7] = '{1, 4, 9, 14, 31, 57, 20};
     logic [DESC_W-1:0] first;
     flow_t flow;
     int baseline [NUM_BANKS];
@@ -2141,8 +2174,8 @@ module fkh_tb;
     end
     case_end();
 
-    for (int phase = 0; phase < 6; phase++) begin
-      case_begin($sformatf("reset_%0d_in_traffic", phase));
+    for (int phase = 0; phase < 7; phase++) begin
+      case_begin(phase < 6 ? $sformatf("reset_%0d_in_traffic", phase) : "reset_after_scan_use");
       preload_flows(3);
       fill_first_buckets();
       flow = flows[0];
@@ -2157,12 +2190,14 @@ module fkh_tb;
 
       case (phase)
         0: first = stimulus::flow_desc(KIND_LOOKUP, flow, 1'b0);
-        1: first = stimulus::config_desc(KIND_READ_SECRET);
+        1, 6: first = stimulus::config_desc(KIND_READ_SECRET);
         2: first = stimulus::config_desc(KIND_READ_TABLE);
         3: first = stimulus::entry_desc(bank_of(flow), bucket_of(flow), 0);
         4: first = stimulus::flow_desc(KIND_INSERT, flow, 1'b1);
         default: first = stimulus::flow_desc(KIND_DELETE, flow, 1'b0);
       endcase
+      if (phase == 6)
+        scan_window(64);
       assert_reset(phase, first, 1 + phase % 3);
 
       // a second reset during the bank clear
@@ -2235,6 +2270,7 @@ module fkh_tb;
     edge_count = 0;
     errors = 0;
     reset_window = 1'b1;
+    scanning = 1'b0;
     release_edge = 0;
     ready_edge = 0;
     first_accept_edge = 0;
