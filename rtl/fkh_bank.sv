@@ -37,7 +37,7 @@ module fkh_bank
     logic [13:0] signature;
   } entry_t;
 
-  request_t queue [4];
+  request_t [3:0] queue;
   logic [2:0] write_pointer;
   logic [2:0] issue_pointer;
   logic queue_nonempty;
@@ -124,8 +124,12 @@ module fkh_bank
   );
 
   // request capture, one gate per entry
+  // Each entry is a register of its own, packed into queue for the readers,
+  // so that no variable is written on more than one clock and no tool infers
+  // a memory from the queue.
   for (genvar i = 0; i < 4; i++) begin : g_entry
     logic capture_clk;
+    request_t queue_entry;
 
     assign capture[i] = rst | (request_valid & (write_pointer[1:0] == i));
 
@@ -137,13 +141,15 @@ module fkh_bank
     );
 
     always_ff @(posedge capture_clk) begin
-      queue[i].op <= request_op;
-      queue[i].bucket <= request_bucket;
-      queue[i].signature <= request_signature;
-      queue[i].handle <= request_handle;
-      queue[i].state <= request_state;
-      queue[i].epoch <= request_epoch;
+      queue_entry.op <= request_op;
+      queue_entry.bucket <= request_bucket;
+      queue_entry.signature <= request_signature;
+      queue_entry.handle <= request_handle;
+      queue_entry.state <= request_state;
+      queue_entry.epoch <= request_epoch;
     end
+
+    assign queue[i] = queue_entry;
   end
 
   // issue with bucket hazard check

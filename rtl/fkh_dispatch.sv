@@ -40,7 +40,7 @@ module fkh_dispatch
     logic [2:0] state;
   } request_t;
 
-  request_t                 queue [DEPTH];
+  request_t [DEPTH-1:0]     queue;
   logic [3:0]               write_pointer;
   logic [3:0]               read_pointer;
   logic [3:0]               count;
@@ -48,7 +48,7 @@ module fkh_dispatch
   request_t                 candidate;
   logic                     candidate_valid;
   logic                     queued;
-  logic [2:0]               credits [NUM_BANKS];
+  logic [NUM_BANKS-1:0][2:0] credits;
   logic                     credit;
   logic                     dispatch;
   logic                     push;
@@ -89,10 +89,11 @@ module fkh_dispatch
   assign dispatch_empty = ~queued;
   assign dispatch_count_next = count + 4'(push) - 4'(pop);
 
-  // queue entries
+  // queue entries, one register each
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic entry_enable;
     logic entry_clk;
+    request_t queue_entry;
 
     assign entry_enable = push & (write_pointer[2:0] == i);
 
@@ -104,8 +105,10 @@ module fkh_dispatch
     );
 
     always_ff @(posedge entry_clk) begin
-      queue[i] <= arrival;
+      queue_entry <= arrival;
     end
+
+    assign queue[i] = queue_entry;
   end
 
   always_ff @(posedge clk) begin
@@ -124,17 +127,20 @@ module fkh_dispatch
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_credit
     logic spend;
     logic refund;
+    logic [2:0] bank_credits;
 
     assign spend = dispatch & (candidate.bank == b);
     assign refund = retire_credit & (retire_bank == b);
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        credits[b] <= 3'(CREDITS);
+        bank_credits <= 3'(CREDITS);
       end else begin
-        credits[b] <= credits[b] - 3'(spend) + 3'(refund);
+        bank_credits <= bank_credits - 3'(spend) + 3'(refund);
       end
     end
+
+    assign credits[b] = bank_credits;
   end
 
   // request register, one cycle across the block to the banks

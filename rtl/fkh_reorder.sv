@@ -71,7 +71,7 @@ module fkh_reorder
   slot_word_t                    slot_word;
 
   // bank result queues
-  outcome_t                      outcome_queue [NUM_BANKS][4];
+  outcome_t [NUM_BANKS-1:0][3:0] outcome_queue;
   logic [NUM_BANKS-1:0][2:0]     outcome_write;
   logic [NUM_BANKS-1:0][2:0]     outcome_read;
   logic [NUM_BANKS-1:0]          outcome_ready;
@@ -179,6 +179,7 @@ module fkh_reorder
     for (genvar e = 0; e < 4; e++) begin : g_entry
       logic entry_enable;
       logic entry_clk;
+      outcome_t outcome_entry;
 
       assign entry_enable = result_valid[b] & (outcome_write[b][1:0] == e);
 
@@ -190,8 +191,10 @@ module fkh_reorder
       );
 
       always_ff @(posedge entry_clk) begin
-        outcome_queue[b][e] <= '{status: result_status[b], hit: result_hit[b], entry: result_entry[b]};
+        outcome_entry <= '{status: result_status[b], hit: result_hit[b], entry: result_entry[b]};
       end
+
+      assign outcome_queue[b][e] = outcome_entry;
     end
 
     assign outcome_ready[b] = outcome_write[b] != outcome_read[b];

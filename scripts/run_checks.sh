@@ -41,6 +41,10 @@ rtl_files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'
 check lint_fkh verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-MULTIDRIVEN \
   $rtl_files models/*.v --top-module fkh
 
+# queue entries against their arrays at a325570
+check equiv_rtl env EQUIV_DIR=build/ci/equiv_rtl scripts/equiv_rtl.sh
+check equiv_rtl_bad fails env EQUIV_DIR=build/ci/equiv_rtl_bad scripts/equiv_rtl.sh tests/cases/equiv_rtl_bad/fkh_dispatch.sv
+
 # four-state reset simulation
 check xcheck scripts/xcheck.sh build/ci/xcheck
 
