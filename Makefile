@@ -30,7 +30,6 @@ ROUTE_INPUTS := $(BUILD_DIR)/5_1_grt.odb $(FLOW_COMMON) flow/detail_route.tcl
 FILL_INPUTS := $(BUILD_DIR)/5_2_route.odb $(FLOW_COMMON) flow/fill.tcl
 FINAL_INPUTS := $(BUILD_DIR)/5_3_fill.odb $(FLOW_COMMON) flow/final.tcl flow/final_hold.tcl flow/route_image.tcl
 GDS_INPUTS := $(BUILD_DIR)/6_final.def flow/gds.py
-VIEW_DIR := $(BUILD_DIR)/views
 
 .PHONY: synth floorplan scan place repair detail cts cts-repair grt route fill final gds flow ci early \
   check-floorplan check-floorplan-bad clean-flow FORCE \
@@ -186,35 +185,7 @@ $(BUILD_DIR)/6_gds.stamp: $(BUILD_DIR)/6_gds.hash
 	  -r flow/gds.py > $(LOG_DIR)/6_gds.log 2>&1 || { tail $(LOG_DIR)/6_gds.log; exit 1; }
 	cp $< $@
 
-# hand-off views
-views: lef liberty netlist spef sdc gds
-lef: $(VIEW_DIR)/fkh.lef
-liberty: liberty-ss liberty-ff
-liberty-ss: $(VIEW_DIR)/fkh_ss.lib
-liberty-ff: $(VIEW_DIR)/fkh_ff.lib
-netlist: $(VIEW_DIR)/fkh.v
-spef: $(VIEW_DIR)/fkh.spef
-sdc: $(VIEW_DIR)/fkh_func.sdc $(VIEW_DIR)/fkh_shift.sdc
-
-$(VIEW_DIR)/fkh.lef: $(BUILD_DIR)/6_final.stamp $(FLOW_COMMON) flow/views.tcl
-	@mkdir -p $(VIEW_DIR)
-	VIEW=lef $(OPENROAD) -log $(LOG_DIR)/view_lef.log flow/views.tcl
-
-$(VIEW_DIR)/fkh_%.lib: $(BUILD_DIR)/6_final.stamp $(FLOW_COMMON) flow/views.tcl
-	@mkdir -p $(VIEW_DIR)
-	VIEW=liberty VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(OPENROAD) -log $(LOG_DIR)/view_$*.log flow/views.tcl
-
-$(VIEW_DIR)/fkh.v: $(BUILD_DIR)/6_final.stamp
-	@mkdir -p $(VIEW_DIR)
-	cp $(BUILD_DIR)/6_final.v $@
-
-$(VIEW_DIR)/fkh.spef: $(BUILD_DIR)/6_final.stamp
-	@mkdir -p $(VIEW_DIR)
-	cp $(BUILD_DIR)/6_final.spef $@
-
-$(VIEW_DIR)/fkh_%.sdc: constraints/fkh_%.sdc
-	@mkdir -p $(VIEW_DIR)
-	cp $< $@
+include flow/handoff.mk
 
 # scan shift through every chain of the final netlist
 scan-shift: $(BUILD_DIR)/6_final.stamp

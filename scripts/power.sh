@@ -1,13 +1,15 @@
 #!/usr/bin/env bash
 # Standard-cell power at SS of the workload, quarter and idle runs on a netlist,
 # from each run's own activity over the window that the run prints.
-# usage: scripts/power.sh NETLIST ODB SPEF OUT_DIR
+# usage: scripts/power.sh NETLIST ODB SPEF OUT_DIR [RUN_NAME]
 #   SPEF is an extracted parasitics file, or "placement" for the placement estimate
+#   RUN_NAME heads the power reports (default: the name of the netlist's folder)
 set -euo pipefail
 netlist=$(realpath "$1")
 odb=$(realpath "$2")
 spef=$3
 out=$4
+name=${5:-$(basename "$(dirname "$netlist")")}
 threads=${NUM_THREADS:-4}
 mkdir -p "$out"
 rm -f "$out/windows.txt"
@@ -42,6 +44,7 @@ for run in workload quarter idle; do
 done
 
 status=0
+python3 scripts/power_reports.py "$out" "$name" > "$out/power_reports.txt" || status=1
 python3 scripts/power_ratios.py "$out" || status=1
 python3 scripts/idle_sram.py "$out/idle.vcd" "$netlist" || status=1
 exit $status

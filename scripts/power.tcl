@@ -39,23 +39,47 @@ if {$unannotated > 0} {
   error "$unannotated pins have no activity in $out/$run.vcd (see ${run}_annotation.txt)"
 }
 
-# standard cells are every group but the macros
-report_power -digits 5 > $out/${run}_power.txt
+# power by group
+sta::redirect_string_begin
+report_power -digits 5
+set report [sta::redirect_string_end]
+set file [open $out/${run}_power.txt w]
+puts $file $report
+close $file
 set rows [dict create]
-set file [open $out/${run}_power.txt]
-foreach line [split [read $file] "\n"] {
+foreach line [split $report "\n"] {
   if {[regexp {^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> group internal switching leakage total]} {
-    dict set rows $group $total
+    dict set rows $group [list $internal $switching $leakage $total]
   }
 }
-close $file
-foreach group {Total Macro Pad} {
+foreach group {Sequential Combinational Clock Macro Pad Total} {
   if {![dict exists $rows $group]} { error "report_power has no $group row" }
 }
-set total [dict get $rows Total]
-set macro [dict get $rows Macro]
-set standard [expr {$total - $macro - [dict get $rows Pad]}]
+set file [open $out/${run}_groups.csv w]
+puts $file "group,internal_w,switching_w,leakage_w,total_w"
+dict for {group values} $rows { puts $file [join [concat [string tolower $group] $values] ,] }
+close $file
+
+# standard cells are every group but the macros
+set total [lindex [dict get $rows Total] 3]
+set macro [lindex [dict get $rows Macro] 3]
+set standard [expr {$total - $macro - [lindex [dict get $rows Pad] 3]}]
 set file [open $out/${run}_power.csv w]
 puts $file "run,total_w,macro_w,standard_cell_w"
 puts $file [format "%s,%.6e,%.6e,%.6e" $run $total $macro $standard]
 close $file
+
+# SRAMs by the abstract view
+# With the SRAM disabled, the view's internal power is what its clock pin draws.
+set file [open $out/${run}_srams.csv w]
+puts $file "master,count,internal_w,switching_w,leakage_w,total_w"
+foreach master $sram_masters {
+  set cells [get_cells -quiet -filter "ref_name == $master" *]
+  set sums {0.0 0.0 0.0 0.0}
+  foreach cell $cells {
+    set sums [lmap sum $sums value [sta::instance_power $cell [sta::cmd_scene]] { expr {$sum + $value} }]
+  }
+  puts $file [join [concat $master [llength $cells] $sums] ,]
+}
+close $file
+
