@@ -20,12 +20,12 @@ SYNTH_INPUTS := $(RTL_FILES) flow/settings.tcl flow/synth.tcl flow/abc_delay.scr
 FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
   $(wildcard flow/bumps.tcl)
 SCAN_INPUTS := $(BUILD_DIR)/2_1_floorplan.odb $(FLOW_COMMON) flow/scan.tcl
-PLACE_INPUTS := $(BUILD_DIR)/2_2_scan.odb $(FLOW_COMMON) flow/place.tcl flow/stitch.tcl
+PLACE_INPUTS := $(BUILD_DIR)/2_2_scan.odb $(FLOW_COMMON) flow/place.tcl flow/stitch.tcl flow/scan_enable.tcl
 REPAIR_INPUTS := $(BUILD_DIR)/3_1_place.odb $(FLOW_COMMON) flow/repair.tcl
 DETAIL_INPUTS := $(BUILD_DIR)/3_2_repair.odb $(FLOW_COMMON) flow/detail.tcl flow/image.tcl
 CTS_INPUTS := $(BUILD_DIR)/3_3_detail.odb $(FLOW_COMMON) flow/cts.tcl
-CTS_REPAIR_INPUTS := $(BUILD_DIR)/4_1_cts.odb $(FLOW_COMMON) flow/cts_repair.tcl
-GRT_INPUTS := $(BUILD_DIR)/4_2_cts_repair.odb $(FLOW_COMMON) flow/global_route.tcl
+CTS_REPAIR_INPUTS := $(BUILD_DIR)/4_1_cts.odb $(FLOW_COMMON) flow/cts_repair.tcl flow/shift_hold.tcl
+GRT_INPUTS := $(BUILD_DIR)/4_2_cts_repair.odb $(FLOW_COMMON) flow/global_route.tcl flow/shift_hold.tcl
 ROUTE_INPUTS := $(BUILD_DIR)/5_1_grt.odb $(FLOW_COMMON) flow/detail_route.tcl
 FILL_INPUTS := $(BUILD_DIR)/5_2_route.odb $(FLOW_COMMON) flow/fill.tcl
 FINAL_INPUTS := $(BUILD_DIR)/5_3_fill.odb $(FLOW_COMMON) flow/final.tcl flow/final_hold.tcl flow/route_image.tcl
@@ -147,12 +147,22 @@ $(BUILD_DIR)/4_1_cts.stamp: $(BUILD_DIR)/4_1_cts.hash
 	$(OPENROAD) -log $(LOG_DIR)/4_1_cts.log flow/cts.tcl
 	cp $< $@
 
+# Each repair stage after the tree runs three sessions, since a session times one mode: the
+# functional repair, hold repair in shift mode on its database, and the functional timing after.
 $(BUILD_DIR)/4_2_cts_repair.stamp: $(BUILD_DIR)/4_2_cts_repair.hash
 	$(OPENROAD) -log $(LOG_DIR)/4_2_cts_repair.log flow/cts_repair.tcl
+	STAGE=4_2_cts_repair PARASITICS=placement INPUT_DB=$(BUILD_DIR)/4_2_cts_repair.odb OUTPUT_DB=$(BUILD_DIR)/4_2_cts_repair.odb \
+	  $(OPENROAD) -log $(LOG_DIR)/4_2_cts_repair_shift.log flow/shift_hold.tcl
+	STAGE=4_2_cts_repair PARASITICS=placement INPUT_DB=$(BUILD_DIR)/4_2_cts_repair.odb TIMING_MODE=func \
+	  $(OPENROAD) -log $(LOG_DIR)/4_2_cts_repair_func.log flow/shift_hold.tcl
 	cp $< $@
 
 $(BUILD_DIR)/5_1_grt.stamp: $(BUILD_DIR)/5_1_grt.hash
 	$(OPENROAD) -log $(LOG_DIR)/5_1_grt.log flow/global_route.tcl
+	STAGE=5_1_grt PARASITICS=global_routing INPUT_DB=$(BUILD_DIR)/5_1_grt.odb OUTPUT_DB=$(BUILD_DIR)/5_1_grt.odb \
+	  $(OPENROAD) -log $(LOG_DIR)/5_1_grt_shift.log flow/shift_hold.tcl
+	STAGE=5_1_grt PARASITICS=global_routing INPUT_DB=$(BUILD_DIR)/5_1_grt.odb TIMING_MODE=func \
+	  $(OPENROAD) -log $(LOG_DIR)/5_1_grt_func.log flow/shift_hold.tcl
 	cp $< $@
 
 $(BUILD_DIR)/5_2_route.stamp: $(BUILD_DIR)/5_2_route.hash

@@ -352,6 +352,112 @@ of the shift period. Functional mode holds ``scan_en`` at 0. The scan outputs
 are not observed in functional mode, which the functional constraints state
 with a commented false path to ``scan_out``.
 
+Scan enable distribution
+------------------------
+
+``scan_en`` enters on the north edge and drives 8,538 sinks: the SE pin of
+every scan flop and clock gate, and the enable gates of the SRAM wrappers. It
+is distributed by a buffered tree that the placement stage builds after the
+chains are stitched, so that repair finds it clean and leaves it as built.
+The tree is built of LVT buffers like the clock tree, so its delay follows
+the clock's from corner to corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - level
+     - cell
+     - placement
+   * - leaf
+     - BUFx4
+     - at the centroid of at most 24 sinks, found by halving each region
+       across its longer side
+   * - region
+     - BUFx8
+     - one for the south and one for the north half of each chain's
+       stripe, at the centroid of its leaves
+   * - branch
+     - BUFx8
+     - one for every four neighbouring regions or branches, up to a single
+       top branch
+   * - trunk
+     - BUFx4
+     - a chain from the pin to the top branch, stages at most 40 um apart
+
+In scan shift, ``scan_en`` has a minimum input delay of 0 against the mean
+clock arrival of the registers. Its insertion delay must therefore exceed the
+latest clock arrival at a scan flop, counted from that mean, by the 8 ps of
+hold uncertainty and the SE hold time, which stays under 5 ps at the slews
+that the tree gives. The budget below starts from the clock tree of run r06
+after its repair stage, timed with the shift constraints and placement
+parasitics. At FF the insertion delay is planned at 100 ps, 24 ps above the
+requirement. The SS figure follows from the ratio of 1.7 between the clock
+tree's delays at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 15
+
+   * - figure (ps)
+     - SS
+     - FF
+   * - mean register clock arrival (run r06)
+     - 390
+     - 230
+   * - latest register clock arrival (run r06)
+     - 511
+     - 293
+   * - required insertion delay past the mean
+     - 134
+     - 76
+   * - planned least insertion delay past the mean
+     - 170
+     - 100
+
+The placement stage adds trunk stages until the earliest sink sees the
+planned 170 ps at SS, timed with ideal clocks and placement parasitics. The
+leaves, regions and branches alone give more than that, so the trunk holds
+only the three stages that its length needs. The tree was built on the placed
+database of run r06 and taken through the later stages up to global routing.
+It has 558 buffers, which repair left as built, and its slew at the SE pins is
+at most 139 ps at SS after global routing. Its insertion delay past the mean
+clock arrival, and the hold slack of the paths from ``scan_en``, were these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - stage
+     - corner
+     - insertion delay (ps)
+     - hold slack (ps)
+   * - clock tree repair
+     - SS
+     - 336 to 448
+     - 233
+   * - clock tree repair
+     - FF
+     - 188 to 253
+     - 125
+   * - global routing
+     - SS
+     - 364 to 490
+     - 258
+   * - global routing
+     - FF
+     - 217 to 301
+     - 155
+
+Every repair stage after the clock tree times both modes. After the
+functional repair, a second session reads the shift constraints on the
+database that the first one wrote, repairs hold at SS and FF with the same
+10 ps margin, and legalizes the new cells, whose nets are routed again at
+the global routing stage. A third session then reports
+functional setup and hold, so that a loss to the shift repair is seen at the
+stage that caused it. This repair also covers the paths from ``scan_in`` to
+the first flop of each chain, which the functional constraints leave false.
+
 
 Floorplan
 =========

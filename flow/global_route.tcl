@@ -20,12 +20,6 @@ global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_conges
 estimate_parasitics -global_routing
 
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0
-
-# scan inputs
-# Shift mode times the scan inputs with no input delay against the same tree, which the
-# functional constraints leave false, so their hold is repaired with the false path taken off.
-unset_path_exceptions -from [get_ports {scan_in[*]}]
-repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0
 global_route -start_incremental
 detailed_placement
 tee -file $report_dir/5_1_grt_overflow.txt -quiet {

@@ -85,6 +85,20 @@ set asynchronous_inputs {rst_n}
 set scan_chains 16
 set unscanned_flops 2
 
+# scan enable tree
+# The tree is built of the clock tree's flavor, so that its insertion delay follows the clock's
+# from corner to corner.
+set scan_enable_leaf_buffer BUFx4_ASAP7_75t_L
+set scan_enable_region_buffer BUFx8_ASAP7_75t_L
+set scan_enable_trunk_buffer BUFx4_ASAP7_75t_L
+set scan_enable_leaf_fanout 24
+set scan_enable_stripe_regions 2
+set scan_enable_branch_fanout 4
+set scan_enable_trunk_spacing 40.0
+set scan_enable_trunk_limit 16
+# earliest arrival at a scan_en sink at SS, which gives 100 ps at FF
+set scan_enable_insertion_ps 170
+
 # placement
 set place_density 0.60
 set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DLLx* DHLx*}
