@@ -345,7 +345,8 @@ are placed.
 
 The synchronizer flops are left out of the chains, and no chain ends on a
 synchronizer stage. While ``scan_en`` is high every clock gate is open and
-every SRAM is disabled by its wrapper.
+every SRAM is disabled by its wrapper. Scan use leaves the registers in an arbitrary
+state, so functional operation must start with a reset after it.
 
 In scan shift, ``scan_en`` is free and the scan pins are constrained at 50%
 of the shift period. Functional mode holds ``scan_en`` at 0. The scan outputs
@@ -816,8 +817,8 @@ interface allows. The bench runs are these:
    * - ``backpressure``
      - ``res_ready`` held low, window and dispatch queue filled.
    * - ``reset``
-     - Reset at several phases of traffic and an access in the first cycle
-       after it.
+     - Reset at several phases of traffic and after scan use in the middle of
+       traffic, and an access in the first cycle after it.
 
 Every run that gives power prints its window as ``FIGURE power_start_ns`` and
 ``FIGURE power_end_ns``. Short scripts of the project cover the scan shift of
