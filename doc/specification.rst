@@ -547,9 +547,24 @@ needs about 800 um2. The 16 x 84 um channel (1,344 um2) holds that at about
 60%, which leaves room for the 267 signal pins of each bank along the 84 um
 edge.
 
-The bank row is 84 um tall, which leaves a band of about 79 um along the
+The bank row is 84 um tall, which leaves a band of about 71 um along the
 south edge. The six key SRAMs sit in a row in the south-east quarter of that
 band, above the output register strip, each with a channel on its pin side.
+The row stands at least 20 um above the core edge, at y = 23.76 um. Each
+pair faces a channel of about 10.8 um, two core strap pitches, so the rows
+in every channel hold core straps of both nets. The pairs stand 8.64 um
+apart.
+
+The key SRAMs draw the densest current of the block, about 7 mW each as
+sign-off counts them, so the row is centred on a bump column instead of
+being pushed against the east edge. The easternmost column that keeps the
+row inside the south-east quarter is column 3 (x = 175.928 um), which puts
+the row from x = 126.1 to 225.7 um. The middle of the row then covers the
+VSS bump of that column, its ends reach the VDD bumps of columns 2 and 4, and
+bumps of the other net lie 28 um to the north of the middle and of both ends.
+Up to run r06 the row ended 4.32 um from the east edge, where its last two
+SRAMs lay 30 um from the nearest VSS bump and drew their current from one
+side, which gave the worst VSS drop of the block.
 
 Placement
 ---------
@@ -601,7 +616,7 @@ Its layers are:
      - horizontal, over cells and macros
    * - M7
      - 0.544 um
-     - 21.6 um, 4.32 um over SRAMs
+     - 21.6 um, 4.32 um over banks, 2.88 um over key SRAMs
      - vertical
    * - M8
      - 2.0 um
@@ -628,6 +643,11 @@ VDD on the south-west bump, which gives eight VDD and seven VSS bumps. The
 south-west bump centre lies 25.928 um east and 29.920 um north of the die's
 lower-left corner. The slice is placed on the chip's bump grid at that
 offset, which the integration notes state.
+
+The phase was chosen from the IR map at placement. With VSS on the
+south-west bump instead, floorplan trial ir4 gave 3.31% on VDD and 3.57% on
+VSS with the SRAM views' power added, against 3.32% and 3.14% with VDD
+there, so VDD stays on the south-west bump.
 
 .. list-table::
    :header-rows: 1
@@ -670,8 +690,16 @@ the last bump row is fed from the south only. Every SRAM draws its current
 from M4 rails, which meet only two or three core M5 straps of each net
 across a key SRAM, and which put the first estimate of the drop on the key
 SRAMs at 34 mV. The SRAMs therefore get their own straps: M5 at 1.08 um, M6
-at 2.16 um and M7 at 4.32 um, up to M8. Over the bank row this is five times
-the core's M5 and M7 density and two and a half times its M6 density.
+at 2.16 um and M7 at 4.32 um over the banks and 2.88 um over the key SRAMs,
+up to M8. Over the bank row this is five times the core's M5 and M7 density
+and two and a half times its M6 density.
+
+The key SRAMs' own grid has no halo, so the core straps run up to their
+edges, and every pin channel and every gap of the key row keeps core M5 and
+M6 straps of both nets. With the 2.16 um halo of run r06 a channel kept one
+strap of each net, and the SRAM clock buffers placed there showed the worst
+drop of that run's sign-off (18.7 mV on VSS). The placement halo of the key
+SRAMs is unchanged.
 
 The via arrays from M6 to M7 and from M8 to M9 are given their cut pitch
 (0.078 um and 0.114 um). Their cuts then stand 46 nm and 74 nm apart,
@@ -695,14 +723,52 @@ The SRAMs are counted at their full-load power in the IR run:
      - derivation
      - power
    * - bank
-     - accessed one cycle in four (a read and a write-back every eight
-       cycles each): 0.2 + 0.25 x (4.0 - 0.2)
-     - 1.15 mW
+     - accessed one cycle in three at six banks (a read and a write-back
+       every six cycles each): 0.2 + (2 / 6) x (4.0 - 0.2)
+     - 1.47 mW
    * - key SRAM
      - written and read every cycle
      - 1.0 mW
 
-With six banks the macros draw 6.9 + 6.0 = 12.9 mW in the IR run.
+With six banks the macros draw 8.8 + 6.0 = 14.8 mW in the IR run.
+
+Sign-off adds these figures to the power that each SRAM's own Liberty view
+gives. In the workload of run r06 that was 1.7 to 2.1 mW for a bank and
+6.1 mW for a key SRAM, so sign-off counts a key SRAM at about 7.1 mW. The
+IR map at placement is therefore made twice: once with the figures above
+alone, and once with the view's power added, which the map's script computes
+from the same flat activity that it uses for the cells.
+
+Both maps rest on a flat input activity of 0.2, which gives about twice the
+standard-cell power of the workload, so their figures are estimates and read
+high. Run r06's placed database gives these figures through the same script,
+against 2.27% on VDD and 2.98% on VSS at that run's sign-off. The floorplan
+above was placed as floorplan trial ir4:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - SRAM power in the map
+     - r06 VDD
+     - r06 VSS
+     - ir4 VDD
+     - ir4 VSS
+   * - the figures above
+     - 2.26%
+     - 2.59%
+     - 2.42%
+     - 2.49%
+   * - with the view's power added
+     - 3.50%
+     - 4.44%
+     - 3.32%
+     - 3.14%
+
+.. figure:: ../runs/img/ir4_ir_VSS.png
+
+   Static drop on VSS at placement with the view's SRAM power added,
+   floorplan trial ir4, from blue at none to red at 15.1 mV and white above.
 
 
 Power

@@ -47,15 +47,28 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMs
 # Each SRAM draws its current through M4 rails under a few core straps, so the macros get
-# their own denser M5, M6 and M7 straps. The bank row is covered by these as well.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters \
+# their own denser M5, M6 and M7 straps.
+define_pdn_grid -name bank -voltage_domains CORE -macro -cells fakeram_256x128 \
   -orient {R0 MY} -halo [concat $macro_halo $macro_halo]
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $sram_m5_pitch -offset 0.3
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch $sram_m6_pitch -offset 0.513
-add_pdn_stripe -grid sram -layer M7 -width $m7_width -spacing 0.544 -pitch $sram_m7_pitch -offset 1.0
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid sram -layers {M7 M8}
+add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.072 -pitch $sram_m5_pitch -offset 0.3
+add_pdn_stripe -grid bank -layer M6 -width 0.288 -spacing 0.096 -pitch $sram_m6_pitch -offset 0.513
+add_pdn_stripe -grid bank -layer M7 -width $m7_width -spacing 0.544 -pitch $sram_m7_pitch -offset 1.0
+add_pdn_connect -grid bank -layers {M4 M5}
+add_pdn_connect -grid bank -layers {M5 M6}
+add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid bank -layers {M7 M8}
+
+# The key grid has no halo, so the core straps reach the key SRAM edges and every pin channel
+# and gap of the key row keeps its M5 and M6 straps. With a halo the channels were left with
+# one strap of each net, and the clock buffers there showed the worst drop of the block.
+define_pdn_grid -name key -voltage_domains CORE -macro -cells fakeregfile_64x64 \
+  -orient {R0 MY} -halo {0 0 0 0}
+add_pdn_stripe -grid key -layer M5 -width 0.12 -spacing 0.072 -pitch $sram_m5_pitch -offset 0.3
+add_pdn_stripe -grid key -layer M6 -width 0.288 -spacing 0.096 -pitch $sram_m6_pitch -offset 0.513
+add_pdn_stripe -grid key -layer M7 -width $m7_width -spacing 0.544 -pitch $key_m7_pitch -offset 1.0
+add_pdn_connect -grid key -layers {M4 M5}
+add_pdn_connect -grid key -layers {M5 M6}
+add_pdn_connect -grid key -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid key -layers {M7 M8}
 
 pdngen

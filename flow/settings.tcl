@@ -50,7 +50,8 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set macro_halo {2.16 2.16}
 set bank_channel 16.0
-set key_channel 10.0
+# two core strap pitches, so the rows of every pin channel hold straps of both nets
+set key_channel 10.8
 set key_gap 8.64
 set key_east_margin 4.32
 set port_strip 20.0
@@ -77,6 +78,7 @@ set m8_straps_per_bump 8
 set sram_m5_pitch 1.08
 set sram_m6_pitch 2.16
 set sram_m7_pitch 4.32
+set key_m7_pitch 2.88
 
 # scan
 set scan_masters {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
