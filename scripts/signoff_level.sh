@@ -25,5 +25,10 @@ step scan_shift scripts/scan_shift.sh "$build/6_final.v" "$build/scan_chains.txt
 step xcheck scripts/xcheck.sh "$out/xcheck"
 step floorplan env PLACED_DB="$build/3_1_place.odb" openroad -exit -no_init scripts/check_floorplan.tcl
 step cell_shares env DB="$build/6_final.odb" openroad -exit -no_init scripts/cell_shares.tcl
-step power scripts/power.sh "$build/6_final.v" "$build/6_final.odb" "$build/6_final.spef" "$out/power"
+step power make -s power-reports BUILD_DIR="$build" POWER_DIR="$out/power" RUN_NAME="${RUN_NAME:-$(basename "$build")}"
+
+# hand-off views on their bad inputs, and the IR maps from the sign-off run
+step views_bad make -s views-bad BUILD_DIR="$build"
+step liberty_budget_bad make -s liberty-budget-bad BUILD_DIR="$build"
+step ir_maps make -s ir-maps BUILD_DIR="$build" RUN_NAME="${RUN_NAME:-$(basename "$build")}"
 exit $status
