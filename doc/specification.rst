@@ -177,7 +177,7 @@ Memories
      - use
      - size
    * - ``fakeram_256x128``
-     - 8
+     - 6 (``NUM_BANKS``)
      - bucket banks, single port, read and write-back
      - 16.72 x 84 um
    * - ``fakeregfile_64x64``
