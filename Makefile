@@ -27,11 +27,13 @@ CTS_INPUTS := $(BUILD_DIR)/3_3_detail.odb $(FLOW_COMMON) flow/cts.tcl
 CTS_REPAIR_INPUTS := $(BUILD_DIR)/4_1_cts.odb $(FLOW_COMMON) flow/cts_repair.tcl flow/shift_hold.tcl
 GRT_INPUTS := $(BUILD_DIR)/4_2_cts_repair.odb $(FLOW_COMMON) flow/global_route.tcl flow/shift_hold.tcl
 ROUTE_INPUTS := $(BUILD_DIR)/5_1_grt.odb $(FLOW_COMMON) flow/detail_route.tcl
-FILL_INPUTS := $(BUILD_DIR)/5_2_route.odb $(FLOW_COMMON) flow/fill.tcl
-FINAL_INPUTS := $(BUILD_DIR)/5_3_fill.odb $(FLOW_COMMON) flow/final.tcl flow/final_hold.tcl flow/route_image.tcl
+ECO_INPUTS := $(BUILD_DIR)/5_2_route.odb $(FLOW_COMMON) flow/eco_extract.tcl flow/eco.tcl flow/eco_mode.tcl flow/eco_shift.tcl \
+  flow/eco_route.tcl flow/eco_report.tcl scripts/route_watch.sh
+FILL_INPUTS := $(BUILD_DIR)/5_3_eco.odb $(FLOW_COMMON) flow/fill.tcl
+FINAL_INPUTS := $(BUILD_DIR)/5_4_fill.odb $(FLOW_COMMON) flow/final.tcl flow/final_hold.tcl flow/route_image.tcl
 GDS_INPUTS := $(BUILD_DIR)/6_final.def flow/gds.py
 
-.PHONY: synth floorplan scan place repair detail cts cts-repair grt route fill final gds flow ci early \
+.PHONY: synth floorplan scan place repair detail cts cts-repair grt route eco fill final gds flow ci early \
   check-floorplan check-floorplan-bad clean-flow FORCE \
   views lef liberty liberty-ss liberty-ff netlist spef sdc scan-shift signoff
 
@@ -45,7 +47,8 @@ cts: $(BUILD_DIR)/4_1_cts.stamp
 cts-repair: $(BUILD_DIR)/4_2_cts_repair.stamp
 grt: $(BUILD_DIR)/5_1_grt.stamp
 route: $(BUILD_DIR)/5_2_route.stamp
-fill: $(BUILD_DIR)/5_3_fill.stamp
+eco: $(BUILD_DIR)/5_3_eco.stamp
+fill: $(BUILD_DIR)/5_4_fill.stamp
 final: $(BUILD_DIR)/6_final.stamp
 gds: $(BUILD_DIR)/6_gds.stamp
 flow: detail
@@ -90,10 +93,13 @@ $(BUILD_DIR)/5_1_grt.hash: $(BUILD_DIR)/4_2_cts_repair.stamp FORCE
 $(BUILD_DIR)/5_2_route.hash: $(BUILD_DIR)/5_1_grt.stamp FORCE
 	$(call input_hash,$(BUILD_DIR)/5_2_route.odb,$(ROUTE_INPUTS))
 
-$(BUILD_DIR)/5_3_fill.hash: $(BUILD_DIR)/5_2_route.stamp FORCE
-	$(call input_hash,$(BUILD_DIR)/5_3_fill.odb,$(FILL_INPUTS))
+$(BUILD_DIR)/5_3_eco.hash: $(BUILD_DIR)/5_2_route.stamp FORCE
+	$(call input_hash,$(BUILD_DIR)/5_3_eco.odb,$(ECO_INPUTS))
 
-$(BUILD_DIR)/6_final.hash: $(BUILD_DIR)/5_3_fill.stamp FORCE
+$(BUILD_DIR)/5_4_fill.hash: $(BUILD_DIR)/5_3_eco.stamp FORCE
+	$(call input_hash,$(BUILD_DIR)/5_4_fill.odb,$(FILL_INPUTS))
+
+$(BUILD_DIR)/6_final.hash: $(BUILD_DIR)/5_4_fill.stamp FORCE
 	$(call input_hash,$(BUILD_DIR)/6_final.odb,$(FINAL_INPUTS))
 
 $(BUILD_DIR)/6_gds.hash: $(BUILD_DIR)/6_final.stamp FORCE
@@ -169,8 +175,27 @@ $(BUILD_DIR)/5_2_route.stamp: $(BUILD_DIR)/5_2_route.hash
 	$(OPENROAD) -log $(LOG_DIR)/5_2_route.log flow/detail_route.tcl
 	cp $< $@
 
-$(BUILD_DIR)/5_3_fill.stamp: $(BUILD_DIR)/5_3_fill.hash
-	$(OPENROAD) -log $(LOG_DIR)/5_3_fill.log flow/fill.tcl
+# ECO on the routed database
+# Functional and shift mode are repaired in sessions of their own, since OpenSTA holds one mode
+# at a time, and both are reported again on the routed result. The route is stopped when its
+# markers climb. The full route of run r06 ended its first pass at 14,557 markers, so the
+# ceiling is well above any ECO's first pass. ROUTE_LOCK names a lock file that keeps detailed
+# routes on a shared machine one at a time.
+ECO_MARKER_LIMIT ?= 20000
+ROUTE_LOCK ?=
+$(BUILD_DIR)/5_3_eco.stamp: $(BUILD_DIR)/5_3_eco.hash
+	$(OPENROAD) -log $(LOG_DIR)/5_3_eco_extract.log flow/eco_extract.tcl
+	$(OPENROAD) -log $(LOG_DIR)/5_3_eco.log flow/eco.tcl
+	$(OPENROAD) -log $(LOG_DIR)/5_3_eco_shift.log flow/eco_shift.tcl
+	scripts/route_watch.sh $(LOG_DIR)/5_3_eco_route.log $(ECO_MARKER_LIMIT) \
+	  $(if $(ROUTE_LOCK),flock $(ROUTE_LOCK)) $(OPENROAD) flow/eco_route.tcl
+	grep -h "Number of violations" $(LOG_DIR)/5_3_eco_route.log >> $(BUILD_DIR)/reports/5_3_eco_summary.txt
+	ECO_MODE=func $(OPENROAD) -log $(LOG_DIR)/5_3_eco_func_after.log flow/eco_report.tcl
+	ECO_MODE=shift $(OPENROAD) -log $(LOG_DIR)/5_3_eco_shift_after.log flow/eco_report.tcl
+	cp $< $@
+
+$(BUILD_DIR)/5_4_fill.stamp: $(BUILD_DIR)/5_4_fill.hash
+	$(OPENROAD) -log $(LOG_DIR)/5_4_fill.log flow/fill.tcl
 	cp $< $@
 
 $(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/6_final.hash
@@ -222,4 +247,4 @@ check-floorplan-bad: $(BUILD_DIR)/3_1_place.stamp
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/*.stamp $(BUILD_DIR)/*.hash $(BUILD_DIR)/*.odb $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/reports $(LOG_DIR) \
-	  $(BUILD_DIR)/6_final.* $(BUILD_DIR)/scan_chains.txt $(VIEW_DIR)
+	  $(BUILD_DIR)/6_final.* $(BUILD_DIR)/5_3_eco_*.spef $(BUILD_DIR)/scan_chains.txt $(VIEW_DIR)

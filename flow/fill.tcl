@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/5_3_eco.odb
 
 # Fill goes in after routing, so only filler cells are used. Decap cells carry metal that
 # can break spacing to the routed wires. The placer fills a gap with the threshold flavour of
@@ -11,4 +11,4 @@ foreach master $fill_masters {
 filler_placement $fillers
 global_connect
 check_placement
-write_db $build_dir/5_3_fill.odb
+write_db $build_dir/5_4_fill.odb

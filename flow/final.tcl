@@ -1,5 +1,5 @@
 source flow/common.tcl
-open_stage $build_dir/5_3_fill.odb 1
+open_stage $build_dir/5_4_fill.odb 1
 global_connect
 
 # The database and the DEF are written before extraction, which drops the router's patches.
