@@ -17,9 +17,10 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 global_route -start_incremental
 
+set eco_hold_margin_ps 2
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin 0 -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0
+repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin 0
 
 # scan inputs
 # Input delays count from the mean clock arrival, which sign-off takes one corner at a time.
@@ -29,7 +30,7 @@ repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0
 set_false_path -hold -from [all_registers]
 set_false_path -hold -from [get_ports {desc_data[*] desc_valid res_ready}]
 set_false_path -hold -to [all_outputs]
-repair_timing -hold -hold_margin [expr {$hold_margin_ps + 15}] -setup_margin 0
+repair_timing -hold -hold_margin [expr {$eco_hold_margin_ps + 15}] -setup_margin 0
 
 legalize_changes $snapshot 5_3_eco_shift
 global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_shift_congestion.rpt

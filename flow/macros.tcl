@@ -52,26 +52,18 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
 }
 
 # key SRAMs in the south-east quarter, above the output strip
-# The key row draws the densest current of the block, so it is centred on a bump column. Its ends
-# and its middle then lie near bumps of both nets, instead of running into the die's corner. The
-# column is the easternmost one that keeps the row inside the south-east quarter.
-source flow/bumps.tcl
+# The row stays against the east edge. Centred on bump column 3 (floorplan trial ir4) it
+# lowered the IR drop but stood across the south band, and the path from the hash tag to
+# desc_ready came out 107 ps longer at global route.
 set keys [instances_of fakeregfile_64x64]
 if {[llength $keys] % 2} { error "the key SRAM row needs an even number of macros, found [llength $keys]" }
 lassign [master_size [lindex $keys 0]] key_width key_height
 set key_pair_width [expr {2 * $key_width + $key_channel}]
 set key_pairs [expr {[llength $keys] / 2}]
 set key_row_width [expr {$key_pairs * $key_pair_width + ($key_pairs - 1) * $key_gap}]
-set key_x ""
-for {set column [expr {$bump_columns - 1}]} {$column >= 0} {incr column -1} {
-  set x [expr {$macro_grid_x * round(($bump_x0 + $column * $bump_pitch - $key_row_width / 2) / $macro_grid_x)}]
-  if {$x >= ($core_x0 + $core_x1) / 2 && $x + $key_row_width <= $core_x1 - $key_east_margin} {
-    set key_x $x
-    break
-  }
-}
+set key_x [expr {$core_x1 - $key_east_margin - $key_row_width}]
 set key_y [expr {$macro_grid_y * ceil(($core_y0 + $port_strip) / $macro_grid_y)}]
-if {$key_x eq "" || $key_y + $key_height > ($core_y0 + $core_y1) / 2} {
+if {$key_x < ($core_x0 + $core_x1) / 2 || $key_y + $key_height > ($core_y0 + $core_y1) / 2} {
   error "the key SRAM row leaves the south-east quarter"
 }
 for {set pair 0} {$pair < $key_pairs} {incr pair} {
