@@ -90,8 +90,9 @@ On r06's routed database (6 threads, before routing again):
      - 806 / 49
 
 The incremental route's first pass swept the whole die in 20 minutes at
-27.2 GB and ended at 3,446 markers; the later passes gave 772, 711, 646 and
-643, mostly M1 and M2 spacing next to the new cells. The hold margin of 10 ps
+27.2 GB and ended at 3,446 markers. The later passes gave 772, 711, 646, 643
+and 643, mostly M1 and M2 spacing next to the new cells, and the run was
+stopped there. The hold margin of 10 ps
 had added 295 hold buffers for a single endpoint at -6.1 ps, so the stage now
 repairs hold with a 2 ps margin. The routed figures of the stage come from
 run r08.
