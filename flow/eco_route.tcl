@@ -6,9 +6,11 @@ foreach net [[ord::get_db_block] getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} { $net clearGuides }
 }
 
-# Only the nets without wires are routed. The limit of passes is that of the full route.
+# Only the nets without wires are routed. Every pass sweeps the whole die, and the r06 trial
+# stood still at 643 markers from its fifth pass on, so the ECO route gets 12 passes and leaves
+# what remains to the DRC check.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 30 -verbose 1
+detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 12 -verbose 1
 
 set violations 0
 set file [open $report_dir/5_3_eco_drc.rpt]
