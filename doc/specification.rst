@@ -555,16 +555,14 @@ pair faces a channel of about 10.8 um, two core strap pitches, so the rows
 in every channel hold core straps of both nets. The pairs stand 8.64 um
 apart.
 
-The key SRAMs draw the densest current of the block, about 7 mW each as
-sign-off counts them, so the row is centred on a bump column instead of
-being pushed against the east edge. The easternmost column that keeps the
-row inside the south-east quarter is column 3 (x = 175.928 um), which puts
-the row from x = 126.1 to 225.7 um. The middle of the row then covers the
-VSS bump of that column, its ends reach the VDD bumps of columns 2 and 4, and
-bumps of the other net lie 28 um to the north of the middle and of both ends.
-Up to run r06 the row ended 4.32 um from the east edge, where its last two
-SRAMs lay 30 um from the nearest VSS bump and drew their current from one
-side, which gave the worst VSS drop of the block.
+The row ends 4.32 um from the east edge, at x = 243.2 um. The key SRAMs draw
+the densest current of the block, about 7 mW each as sign-off counts them,
+and at that end the last two lie 30 um from the nearest VSS bump, beyond the
+last bump column. Centred on bump column 3 instead (floorplan trial ir4),
+from x = 126.1 to 225.7 um, the row lowered the drop on VSS, but at global
+route of run r07 the path from the hash tag registers to ``desc_ready`` came
+out 107 ps longer than in run r06 and missed setup by 63.6 ps. The row
+therefore stays against the east edge.
 
 Placement
 ---------
@@ -742,33 +740,42 @@ from the same flat activity that it uses for the cells.
 Both maps rest on a flat input activity of 0.2, which gives about twice the
 standard-cell power of the workload, so their figures are estimates and read
 high. Run r06's placed database gives these figures through the same script,
-against 2.27% on VDD and 2.98% on VSS at that run's sign-off. The floorplan
-above was placed as floorplan trial ir4:
+against 2.27% on VDD and 2.98% on VSS at that run's sign-off. Floorplan trial
+ir4 is the row centred on bump column 3, and ir5 the floorplan above, with
+the row against the east edge and the key SRAM grid of ir4 (placed database
+of run r08):
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 28 12 12 12 12 12 12
 
    * - SRAM power in the map
      - r06 VDD
      - r06 VSS
      - ir4 VDD
      - ir4 VSS
+     - ir5 VDD
+     - ir5 VSS
    * - the figures above
      - 2.26%
      - 2.59%
      - 2.42%
      - 2.49%
+     - 2.40%
+     - 2.68%
    * - with the view's power added
      - 3.50%
      - 4.44%
      - 3.32%
      - 3.14%
+     - 3.36%
+     - 4.30%
 
 .. figure:: ../runs/img/ir4_ir_VSS.png
 
    Static drop on VSS at placement with the view's SRAM power added,
-   floorplan trial ir4, from blue at none to red at 15.1 mV and white above.
+   floorplan trial ir4 (not taken), from blue at none to red at 15.1 mV and
+   white above.
 
 
 Power

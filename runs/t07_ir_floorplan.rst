@@ -65,17 +65,41 @@ database they gave 4.44% on VSS against sign-off's 2.98%.
      - 2.52 / 2.73
      - 3.31 / 3.57
      - \-
+   * - ir5 (run r08)
+     - row back against the east edge, key SRAM grid of ir4
+     - 2.40 / 2.68
+     - 3.36 / 4.30
+     - +19.8
 
-ir4 is taken (commit of the floorplan change). The row now spans x = 126.1 to
-225.7 um, centred on bump column 3, so its middle covers a VSS bump, its ends
-reach the VDD bumps of columns 2 and 4, and the other net's bumps lie 28 um
-north. The key SRAMs have a grid of their own with no halo, so core M5 and M6
-straps reach into every channel and gap, and M7 over them is at 2.88 um (the
-tool refuses 2.16 um, PDN-0175). The bump phase stays, because flipping it
-raised VSS. Differences of about 0.3% between trials lie within the spread
-that the placer's use of the row's gaps gives. A first try with the row
-between bump rows 0 and 1 failed in the grid tool (PDN-0179) and came within
-2.5 um of the bank row.
+ir4 was taken first. Its row spans x = 126.1 to 225.7 um, centred on bump
+column 3, so its middle covers a VSS bump, its ends reach the VDD bumps of
+columns 2 and 4, and the other net's bumps lie 28 um north. The key SRAMs
+have a grid of their own with no halo, so core M5 and M6 straps reach into
+every channel and gap, and M7 over them is at 2.88 um (the tool refuses
+2.16 um, PDN-0175). The bump phase stays, because flipping it raised VSS.
+Differences of about 0.3% between trials lie within the spread that the
+placer's use of the row's gaps gives. A first try with the row between bump
+rows 0 and 1 failed in the grid tool (PDN-0179) and came within 2.5 um of the
+bank row.
 
-Not checked in the trials: routing, DRC of the new straps, and sign-off's own
-IR figure, which run r07 gives.
+Run r07 took ir4 through global route, where setup missed by 63.6 ps, and a
+second tree-stage trial on the same placement (the earlier leaf-buffer
+threshold of 20 um, no split) missed by 60.7 ps:
+
+.. code-block:: text
+
+   r07      Startpoint: u_toeplitz.partial[10]$_DFF_P_   Endpoint: u_toeplitz.h2_bank[1]$_DFF_P_   -63.6   slack (VIOLATED)
+   trial    Startpoint: u_toeplitz.h2_tag[19]$_DFF_P_    Endpoint: u_ingress.ready$_SDFF_PP0_      -60.7   slack (VIOLATED)
+
+In the trial, the path from the hash tag registers to ``desc_ready`` took
+812 ps of data delay against 705 ps in r06, with the row standing across the
+south band that the path crosses. In r07 the launching leaf of the H1 clock
+stood 50 um east of its branch buffer, beside the moved row, and its
+registers were clocked 128 ps after the capturing ones. The lines above are
+condensed from the two global-route timing reports.
+
+Because a floorplan that costs setup is to be fixed in the floorplan, the row
+went back against the east edge (ir5) and kept the key SRAM grid. That grid
+alone moves the map by little (VSS 4.30% against r06's 4.44% on sign-off's
+count), so the VSS drop is expected to stay over the limit in r08. Not
+checked in the trials: routing and DRC of the new straps, which r08 gives.
