@@ -5,9 +5,13 @@ set utilization_tolerance 0.04
 set routing_growth 0.24
 set aspect_tolerance 0.02
 set channel_tolerance 0.5
-set stray_share 0.001
 
 read_db $::env(PLACED_DB)
+
+# A global placement leaves cells off the rows, and some reach over macro edges until they are
+# legalized. The placement is legalized here, in this session only, so that the halos are
+# judged with the cells on rows, as the next stage places them.
+detailed_placement
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -177,47 +181,24 @@ foreach inst $macros {
     if {[overlaps $row $zone]} { lappend problems "a row enters the halo of [$inst getName]"; break }
   }
 }
-# Global placement leaves cells off the rows and lets a few reach over macro edges, which
-# legalization clears. Until every cell sits on a row, the halos are held by the rows and
-# blockages, and cells whose centre lies deeper than a halo inside a macro fail the item only
-# when they exceed stray_share of all cells.
 set row_spans [dict create]
 foreach row $rows { dict lappend row_spans [lindex $row 1] [list [lindex $row 0] [lindex $row 2]] }
-set legal 1
 foreach inst $cells {
-  lassign [box_list [$inst getBBox]] x0 y0 x1 y1
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} { lappend problems "[$inst getName] is not placed"; continue }
+  set box [box_list [$inst getBBox]]
+  lassign $box x0 y0 x1 y1
   set on_row 0
   if {[dict exists $row_spans $y0]} {
     foreach span [dict get $row_spans $y0] {
       if {$x0 >= [lindex $span 0] && $x1 <= [lindex $span 1]} { set on_row 1; break }
     }
   }
-  if {!$on_row} { set legal 0; break }
-}
-foreach inst $cells {
-  if {[$inst getPlacementStatus] in {NONE UNPLACED}} { lappend problems "[$inst getName] is not placed"; continue }
-  set box [box_list [$inst getBBox]]
-  if {!$legal} {
-    lassign $box x0 y0 x1 y1
-    set box [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] [expr {($x0 + $x1) / 2 + 1}] [expr {($y0 + $y1) / 2 + 1}]]
-  }
-  foreach entry $zones macro $macros {
-    lassign [box_list [$macro getBBox]] x0 y0 x1 y1
-    set inner [list [expr {$x0 + $halo_x}] [expr {$y0 + $halo_y}] [expr {$x1 - $halo_x}] [expr {$y1 - $halo_y}]]
-    set keep_out [expr {$legal ? [lindex $entry 1] : $inner}]
-    if {[overlaps $box $keep_out]} {
-      lappend problems "[$inst getName] lies in the [expr {$legal ? "halo" : "outline"}] of [lindex $entry 0]"
-    }
+  if {!$on_row} { lappend problems "[$inst getName] is off the rows after legalization" }
+  foreach entry $zones {
+    if {[overlaps $box [lindex $entry 1]]} { lappend problems "[$inst getName] lies in the halo of [lindex $entry 0]" }
   }
 }
 set figure "halo [join $macro_halo { x }] um"
-if {!$legal} {
-  set strays [llength [lsearch -all $problems "* lies in the outline of *"]]
-  append figure ", cells not legalized, $strays over macros"
-  if {$strays <= $stray_share * [llength $cells]} {
-    set problems [lsearch -all -inline -not $problems "* lies in the outline of *"]
-  }
-}
 verdict keep_outs $problems $figure
 
 # pins
