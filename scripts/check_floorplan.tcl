@@ -11,7 +11,7 @@ read_db $::env(PLACED_DB)
 # A global placement leaves cells off the rows, and some reach over macro edges until they are
 # legalized. The placement is legalized here, in this session only, so that the halos are
 # judged with the cells on rows, as the next stage places them.
-detailed_placement
+set legalized [expr {![catch {detailed_placement} legalize_error]}]
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -181,6 +181,7 @@ foreach inst $macros {
     if {[overlaps $row $zone]} { lappend problems "a row enters the halo of [$inst getName]"; break }
   }
 }
+if {!$legalized} { lappend problems "the placement does not legalize: $legalize_error" }
 set row_spans [dict create]
 foreach row $rows { dict lappend row_spans [lindex $row 1] [list [lindex $row 0] [lindex $row 2]] }
 foreach inst $cells {
