@@ -1,14 +1,16 @@
 source flow/common.tcl
 read_db $build_dir/5_3_eco_shift.odb
 
-# The router reads guides only for the nets that lost their wires.
+# Every signal wire is destroyed and routed again from the guides. Routed incrementally,
+# with guides only for the nets that lost their wires, the r06 trial and run r08 stood at
+# about 640 and 730 markers after a few passes, shorts and spacing on every layer, even for
+# 108 changed cells. A route from the guides converges like the full route.
 foreach net [[ord::get_db_block] getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} { $net clearGuides }
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 
-# Only the nets without wires are routed. Every pass sweeps the whole die, and the r06 trial
-# stood still at 643 markers from its fifth pass on, so the ECO route gets 12 passes and leaves
-# what remains to the DRC check.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 12 -verbose 1
 

@@ -71,7 +71,7 @@ It takes about ten minutes at four threads. `.ci/run` installs what is missing a
 
 ## Make targets
 
-`make synth`, `floorplan`, `scan`, `place`, `repair`, `detail`, `cts`, `cts-repair`, `grt`, `route`, `fill`, `final`, `gds` (each restarts from the stage whose inputs changed), the views `lef`, `liberty` (`liberty-ss` and `liberty-ff`, each written in a session with one corner loaded), `netlist`, `spef`, `sdc` and `views`, `signoff` (the whole sign-off run and the own checks on the final database), and `ci`, `early`, `check-floorplan`, `check-floorplan-bad`, `scan-shift` and `model`. `BUILD_DIR` (default `build/fkh`, which sign-off reads) and `NUM_THREADS` (default 4) are set on the command line. A pass from synthesis to GDS takes about 80 minutes on 12 threads and about 30 GB in detailed routing.
+`make synth`, `floorplan`, `scan`, `place`, `repair`, `detail`, `cts`, `cts-repair`, `grt`, `route`, `eco`, `fill`, `final`, `gds` (each restarts from the stage whose inputs changed), the hand-off views `views` (`gds-view`, `lef`, `liberty-ss`, `liberty-ff`, `netlist`, `spef-ss`, `spef-ff`, `sdc-func`, `sdc-shift`, each read back in the tool that consumes it), `power-reports`, `ir-maps` and `pin-map`, the views' bad-input checks `views-bad` and `liberty-budget-bad`, `signoff` (the whole sign-off run and the own checks on the final database), and `ci`, `early`, `check-floorplan`, `check-floorplan-bad`, `scan-shift` and `model`. `BUILD_DIR` (default `build/fkh`, which sign-off reads) and `NUM_THREADS` (default 4) are set on the command line, and `ROUTE_LOCK` names a lock file that keeps the ECO's detailed route apart from other routes on a shared machine. A pass from synthesis to GDS takes about 100 minutes on 12 threads and about 30 GB in detailed routing.
 
 ## Layout of the repository
 
