@@ -78,3 +78,63 @@ constraints. A dash means that the stage was not reached.
      - 0
      - 9,415 cells, 215 taps, 9,831 macros, 50.6%
      - r06_flow_fixes.rst
+   * - t07a
+     - 45e3f4e
+     - tree stage and its repair on r06's placement (trial)
+     - +4.3 (after the tree)
+     - 0
+     - +14.8, FF +9.8
+     - \-
+     - \-
+     - worst leaf slew 120.4 to 34.9 ps (SS, placement wires)
+     - t07_clock_slew.rst
+   * - t07b
+     - 3092193 (r06 database)
+     - repair_design on r06's extracted wires (probe)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - slew violations 51 to 19, all on scan_en
+     - t07_data_slew.rst
+   * - t07d
+     - dfcd72d
+     - scan enable tree on r06's placement, to global route (trial)
+     - +0.5 (global route)
+     - 0
+     - +11.6, FF +10.0; shift +11.6, FF +10.0
+     - 0
+     - \-
+     - 70,987 cells, 9,476 um2, 50.7%
+     - t07_scan_enable.rst
+   * - t07e
+     - 2424468; ir5 4e86f1a
+     - floorplan trials ir1 to ir5, detailed placement
+     - +17.3 to +20.9 (detailed placement)
+     - 0
+     - \-
+     - \-
+     - \-
+     - own IR map, VSS 4.44% (r06) to 3.14% (ir4) on sign-off's count
+     - t07_ir_floorplan.rst
+   * - t07f
+     - 8625741
+     - ECO on r06's routed database; incremental route stopped at 643 markers
+     - +3.0 (before the route)
+     - 0
+     - +13.9, FF +6.4 (before the route)
+     - \-
+     - 643 after five passes
+     - 418 + 28 cells changed
+     - t07_eco.rst
+   * - r07
+     - 87e8ff8
+     - global route with repair in both modes; stopped
+     - -63.6 (global route)
+     - -231.6
+     - +22.1, FF +10.0; shift +22.1, FF +9.8
+     - 0
+     - \-
+     - 70,173 cells, 9,402 um2, 50.5%
+     - r07_ir_floorplan_pass.rst
