@@ -19,7 +19,8 @@ step() {
   fi
 }
 
-step signoff signoff run signoff/fkh.toml -j "${NUM_THREADS:-4}" --out build/signoff/fkh
+# SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv, for a run that sets the record
+step signoff signoff run signoff/fkh.toml -j "${NUM_THREADS:-4}" --out build/signoff/fkh ${SIGNOFF_RECORD:+--record}
 tail -n 1 "$out/signoff.log"
 step scan_shift scripts/scan_shift.sh "$build/6_final.v" "$build/scan_chains.txt" "$out/scan_shift"
 step xcheck scripts/xcheck.sh "$out/xcheck"
