@@ -2,6 +2,19 @@ source flow/common.tcl
 open_stage $build_dir/5_4_fill.odb 1
 global_connect
 
+# nets named like an instance
+# A SPEF node of such a net (NAME:N) reads as a pin of the instance, so its parasitics are lost.
+# The scan enable tree of run r08 named its nets after their buffers, which left 9,653 nets
+# unannotated in the SPEF view. Such nets get a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] eq "NULL"} continue
+  $net rename [$net getName]_net
+  incr renamed
+}
+puts "final: $renamed nets renamed"
+
 # The database and the DEF are written before extraction, which drops the router's patches.
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
