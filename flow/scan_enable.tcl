@@ -29,7 +29,7 @@ proc tree_buffer {name master_name location loads} {
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} { error "no master $master_name" }
   set buffer [odb::dbInst_create $block $master scan_enable_$name]
-  set net [odb::dbNet_create $block scan_enable_$name]
+  set net [odb::dbNet_create $block scan_enable_${name}_net]
   lassign $location x y
   $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
