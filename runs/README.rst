@@ -138,3 +138,13 @@ constraints. A dash means that the stage was not reached.
      - \-
      - 70,173 cells, 9,402 um2, 50.5%
      - r07_ir_floorplan_pass.rst
+   * - r08
+     - 4e86f1a to 6fa67f3
+     - GDS, views and a whole sign-off run (SIGNOFF FAIL, 23 checks passed)
+     - -0.2 (sign-off, SS)
+     - -0.2
+     - func -7.0 (FF), shift -7.0 (FF), SI pins
+     - 0
+     - 0
+     - 9,329 cells, 215 taps, 9,831 macros, 50.3%
+     - r08_closure_pass.rst

@@ -2,62 +2,70 @@
 
 Titmouse-FKH is the flow-key extraction and hash slice of a stateful firewall ASIC. It takes one 640-bit header descriptor per cycle from the extension-chain walker, gathers the layer-4 fields, orders the two endpoints into a direction-free 320-bit key, hashes the key with a 352-bit Toeplitz secret, looks the flow up in six 256x128 bucket banks and returns key, hash, hit and connection handle in descriptor order on a 448-bit result link. It is hardened in ASAP7 as one flat block at 909 ps (1.1 GHz), with six bank SRAMs and six 64x64 key SRAMs.
 
-![routed design, run r06](runs/img/r06_route_small.png)
+![routed design, run r08](runs/img/r08_route_small.png)
 
-Routed design of run r06 (flow of commit e8fcc5a): three mirrored bank pairs along the north edge, the key SRAMs in the south-east, the pins of both links on the south edge.
+Routed design of run r08 (flow of commit 6fa67f3): three mirrored bank pairs along the north edge, the key SRAMs in the south-east, the pins of both links on the south edge.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit a325570, and the outline is frozen at a core of 247.536 x 155.52 um (die 251.856 x 159.84 um), derived in the specification from the routed areas of run r04. Two passes of the frozen RTL were routed and streamed with no router marker and taken through a whole `signoff run`. The latest, run r06 (flow of commit e8fcc5a, sign-off at commit a43f1a2, `runs/r06_flow_fixes.rst`), gave SIGNOFF FAIL with 22 checks passed. Every miss stands in `signoff/pending` with its figure. Run r05 (`runs/r05_frozen_pass.rst`) was the first whole run.
+The design is not signed off. The latest run, r08 (a clean clone of commit 4e86f1a, flow finished at commit 6fa67f3, `runs/r08_closure_pass.rst`), gave SIGNOFF FAIL with 23 checks passed. Its misses are small and each stands in `signoff/pending` with its figure: setup misses by 0.2 ps on one endpoint, hold at FF by 7.0 ps on three scan-chain SI pins, port skew at SS by 1.5 ps, and VSS IR drop is 2.84% against 2.4%. Release 1.0 has not been made. The RTL is frozen at commit a325570, and commit 27fb1b5 changed it once after the freeze, cycle-exact and proved so, because sign-off's `rtl` check could not read its register arrays. The outline is frozen at a core of 247.536 x 155.52 um (die 251.856 x 159.84 um, 40,256.7 um2).
 
-Figures below come from run r06 unless the row says otherwise.
+Figures below come from run r08's sign-off unless the row says otherwise.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| setup, func (SS / TT / FF) | slack not negative | +0.6 / +163.5 / +221.4 ps | e8fcc5a, r06 sign-off |
-| hold, func (SS / TT / FF) | slack not negative | +7.6 / +0.5 / -6.1 ps (one SI pin) | e8fcc5a, r06 sign-off |
-| setup, shift (SS) | slack not negative | +2,948.6 ps | e8fcc5a, r06 sign-off |
-| hold, shift (SS / TT / FF) | slack not negative | -44.3 / -41.4 / -38.0 ps, `scan_en` to SE pins | e8fcc5a, r06 sign-off |
-| port skew | within 45.5 ps of the mean arrival | 27.8 ps at SS, 16.9 at TT, 13.5 at FF | e8fcc5a, r06 sign-off |
-| clock slew (TT) | at most 60 ps | 104 ps worst, 33 pins over (131 ps and 48 pins in r05) | e8fcc5a, r06 sign-off |
-| data slew | at most 320 ps | 454 ps worst, 51 pins over at SS | e8fcc5a, r06 sign-off |
-| SRAM clock lead at FF | positive, hold met at the SRAM pins | 13.1 to 55.0 ps; SRAM-pin hold +14.3 to +48.7 ps | e8fcc5a, r06 final report |
-| latency without bank contention | at most 13 cycles | 11 cycles | ff455d7, bench `latency` |
-| sustained rate, random flows | at least 850 keys per 1,000 cycles | 975 | ff455d7, bench `workload` |
-| rate on one flow | 250 keys per 1,000 cycles | 250 | ff455d7, bench `single_flow` |
-| instances | 100,000 at most (plan about 50,000) | 57,610 synthesized, 69,750 placed with taps, buffers and tree | e8fcc5a, r06 |
-| outline | 1.6:1 at 52% utilization | core 247.536 x 155.52 um from r04's areas; 50.6% with the frozen RTL | 77e233c; r06 |
-| cell and macro area | | 9,414.7 um2 cells, 214.7 um2 taps, 9,831.4 um2 macros | e8fcc5a, r06 |
-| global route overflow | 0 | 0 (21.7% usage) | e8fcc5a, r06 |
-| detailed route and DRC | no violation | 0 router markers; the DRC deck passes | e8fcc5a, r06 sign-off |
-| LVS, routing, placement, grid, structure, equiv, crossings | pass | pass | e8fcc5a, r06 sign-off |
-| static IR drop | at most 2.4% at measured full load | VDD 2.27% (14.3 mV), VSS 2.98% (18.7 mV) | e8fcc5a, r06 sign-off |
-| power, workload at SS | | 84.71 mW total in sign-off; 23.78 mW of standard cells in the own runs | e8fcc5a, r06 |
-| idle and quarter-load power | at most 15% and 40% of full load (standard cells) | 10.0% (2.37 mW) and 33.5% (7.97 mW) | e8fcc5a, r06, `scripts/power.sh` |
-| SRAMs enabled while idle | none | none (12 SRAMs, 9 enables read) | e8fcc5a, r06, `scripts/idle_sram.py` |
-| flops behind clock gates | at least 92% | 97.85% (8,242 of 8,423) | e8fcc5a, r06, `scripts/cell_shares.tcl` |
-| SLVT cells | at most 35% | 0.67% (468 of 69,750) | e8fcc5a, r06, `scripts/cell_shares.tcl` |
-| scan chains | 16, balanced within one flop | 16; own shift simulation passes on the routed netlist (1,118 shift cycles) | e8fcc5a, r06, `scripts/scan_shift.sh` |
-| coverage | 90% of lines and branches | 336 of 336 lines, 125 of 125 branches | e8fcc5a, r06 sign-off |
-| mutants | sign-off bars | 28 of 30, 19 of 20 in control logic | e8fcc5a, r06 sign-off |
+| setup, func (SS / TT / FF) | slack not negative | -0.2 / +149.0 / +216.0 ps | 6fa67f3, r08 sign-off |
+| hold, func (SS / TT / FF) | slack not negative | +7.8 / -0.9 / -7.0 ps (three SI pins) | 6fa67f3, r08 sign-off |
+| setup, shift (SS) | slack not negative | +900.4 ps | 6fa67f3, r08 sign-off |
+| hold, shift (SS / TT / FF) | slack not negative | +7.8 / -0.9 / -7.0 ps, the same SI pins; every path from `scan_en` and `scan_in` meets | 6fa67f3, r08 sign-off |
+| port skew | within 45.5 ps of the mean arrival | 47.0 ps at SS (16 of 1,073 over), 34.1 at TT, 30.4 at FF | 6fa67f3, r08 sign-off |
+| clock slew (TT) | at most 60 ps | 50.1 ps, none over (104 ps in r06) | 6fa67f3, r08 sign-off |
+| data slew | at most 320 ps | 288 ps worst, none over (454 ps in r06) | 6fa67f3, r08 sign-off |
+| latency without bank contention | at most 13 cycles | 11 cycles | 6fa67f3, r08 sign-off, bench `latency` |
+| sustained rate, random flows | at least 850 keys per 1,000 cycles | 975 | 6fa67f3, r08 sign-off, bench `workload` |
+| rate on one flow | 250 keys per 1,000 cycles | 250 | 6fa67f3, r08 sign-off, bench `single_flow` |
+| instances | 100,000 at most (plan about 50,000) | 56,740 synthesized, 69,261 placed with taps, buffers and trees | 6fa67f3, r08 |
+| outline | 1.6:1 at 52% utilization; die at most 40,257 um2 | core 247.536 x 155.52 um; 50.3% | 6fa67f3, r08 |
+| cell and macro area | | 9,328.9 um2 cells, 214.7 um2 taps, 9,831.4 um2 macros | 6fa67f3, r08 |
+| global route overflow | 0 | 0 | 4e86f1a, r08 |
+| detailed route and DRC | no violation | 0 router markers; the DRC deck passes | 6fa67f3, r08 sign-off |
+| rtl, equiv, LVS, routing, placement, grid, structure, crossings, gatesim | pass | pass | 6fa67f3, r08 sign-off |
+| static IR drop | at most 2.4% at measured full load | VDD 2.32% (14.6 mV), VSS 2.84% (17.9 mV) | 6fa67f3, r08 sign-off |
+| power, workload at SS | | 86.3 mW in sign-off, of which 62.8 mW macros | 6fa67f3, r08 sign-off |
+| coverage | 90% of lines and branches | 332 of 332 lines, 125 of 125 branches | 6fa67f3, r08 sign-off |
+| mutants | sign-off bars | 30 of 30, 20 of 20 in control logic (two set aside by sign-off's rule) | 6fa67f3, r08 sign-off |
 
-The IR maps of both rails are `runs/img/r06_ir_VDD.png` and `runs/img/r06_ir_VSS.png`, drawn by `scripts/ir_picture.py` from the sign-off node voltages. The LEF and the Liberty views at SS and FF (each from a session with one corner loaded) were written for r05; the netlist, SPEF and SDC views are copies that `make views` makes. SRAM power and every timing path through an SRAM rest on the kit's abstract, typical-only SRAM views, so those figures are estimates.
+The project's own checks on r08's routed netlist, run by `make signoff` after the sign-off run, all passed:
+
+| check | specification | measured | commit, run |
+|---|---|---|---|
+| idle and quarter-load power | at most 15% and 40% of full load (standard cells) | 9.8% (2.30 mW) and 33.4% (7.84 mW) of 23.48 mW | 6fa67f3, r08, `make power-reports` |
+| SRAMs enabled while idle | none | none | 6fa67f3, r08, `scripts/idle_sram.py` |
+| flops behind clock gates | at least 92% | 97.85% (8,242 of 8,423) | 6fa67f3, r08, `scripts/cell_shares.tcl` |
+| SLVT cells | at most 35% | 0.76% (529 of 69,261) | 6fa67f3, r08, `scripts/cell_shares.tcl` |
+| scan chains | 16, balanced within one flop | 16; the shift simulation passes on the routed netlist (1,118 shift cycles) | 6fa67f3, r08, `scripts/scan_shift.sh` |
+| four-state reset simulation | no control output unknown after reset | passes | 6fa67f3, r08, `scripts/xcheck.sh` |
+| floorplan and scan targets | as the specification sets them | every item passes | 6fa67f3, r08, `scripts/check_floorplan.tcl` |
+| hand-off views | each read back in its consuming tool; the checks fail on broken copies | every view reads back; every broken copy is rejected | 6fa67f3, r08, `make views views-bad liberty-budget-bad` |
+
+SRAM power and every timing path through an SRAM rest on the kit's abstract, typical-only SRAM views, so those figures are estimates. The hand-off views of r08 (GDS, LEF, Liberty at SS and FF, netlist, SPEF at both corners, SDC of both modes) were built by `make views` and each read back; `doc/integration.rst` gives the integration notes, `runs/power_reports.rst` the three power reports, and `runs/img/ir_VDD.png` and `runs/img/ir_VSS.png` the IR maps.
 
 Closed:
-- The whole RTL at full size, one module per file, frozen at a325570 (`doc/specification.rst`, section Verification, RTL freeze). From the freeze on, an RTL change needs a reason from a report, a review or a failing test.
-- The testbench with its sequential reference model. All ten runs pass in sign-off, on the RTL, the synthesized and the routed netlist (gatesim 20 of 20).
-- The make-driven flow from synthesis to GDS with content-hash restarts: scan swap and stitch, the clock tree with the SRAM lead, repair at SS and FF after the tree and again at global route, detailed route, fill, extraction, the stream with the platform's layer map, and the hand-off views.
-- `make signoff`, which runs the whole `signoff run` and the own checks on the final database (`scripts/signoff_level.sh`). It has not yet been run end to end from a clean checkout; its parts were run one by one on r05 and r06.
-- CI: sign-off's lock, design, bench, mutants and coverage; lint; the four-state check; the flow through global placement with its checks; `signoff run --early`; the floorplan and scan check; every own check against its bad input.
+- The whole RTL at full size, one module per file. `scripts/equiv_rtl.sh` proves the one change after the freeze against the frozen units in CI.
+- The testbench with its sequential reference model. All ten runs pass in sign-off, on the RTL, the synthesized and the routed netlist.
+- The make-driven flow from synthesis to GDS with content-hash restarts: scan swap and stitch, the `scan_en` tree, the clock tree with the SRAM lead, repair at SS and FF in both modes after the tree and at global route, detailed route, the ECO stage on extracted wires, fill, extraction, the stream, and the hand-off views with their read-back checks.
+- Issue classes closed in r08: the `rtl` check, shift-mode hold from `scan_en`, clock slew and data slew (`runs/t07_*.rst`).
+- CI: sign-off's lock, design, bench, mutants and coverage; lint; the RTL equivalence proof and its bad case; the four-state check; the flow through global placement with its checks; `signoff run --early`; the floorplan and scan check; every own check against its bad input.
 
 Open (each in `signoff/pending` or below):
-- Shift-mode hold from `scan_en` to the SE pins (-44.3 ps at SS). Functional mode holds `scan_en` at 0, so no repair sees these paths; they need the treatment that fixed the scan inputs in r06.
-- One FF hold miss (-6.1 ps), 51 slew and 33 clock-slew violations after detailed routing. The flow repairs nothing on routed wires: an ECO on the routed r05 database was tried and its incremental detailed route diverged (1.6 million markers), see `runs/r05_frozen_pass.rst`.
-- IR drop on VSS, 2.98% against 2.4%, at the east end of the key SRAM row. The grid or the bump phase must change in the next floorplan.
-- `rtl`: sign-off cannot read the RTL's unpacked register arrays (a tool limitation). No own check stands in yet. A Yosys equivalence proof of the RTL against the synthesized netlist left 10,298 of 10,316 points unproven and was stopped; sign-off's `equiv` check covers the synthesized against the routed netlist.
-- Mutant survivors: the readback-select term in `fkh_config` (kind 14 is malformed and never loads the readback register, so it shows only with `scan_en` high), the scan-enable term of the key SRAM write (seen only at the macro pins with `scan_en` high) and the credit reset in `fkh_dispatch` (overridden out of reset; the prover cannot model the RTL's memories).
-- The power runs leave 142 standard-cell outputs and the SRAM data outputs without activity, because OpenROAD does not carry the dump's activity across the SRAMs' clock-to-output arcs, so full-load power reads slightly low.
-- The key SRAMs are clocked from the ungated root, which the abstract SRAM view charges at about 5.9 mW each in idle. Their own clock gate would save it; the standard-cell idle ratio does not count it.
+- Setup -0.2 ps and hold -7.0 ps (FF) after the ECO. The ECO repaired both on the routed wires, and its route, which routes every wire again from the guides because the incremental route stalled, moved the slack back. A repair round after the ECO route is the next step.
+- Port skew at SS, 47.0 ps against 45.5 ps on 16 port registers. The tree stage's leaf splits lightened port-register leaves that the tree builder had balanced; the splits should leave the port registers' branch alone.
+- IR drop on VSS, 2.84% against 2.4%, at the clock buffer of the eastmost key SRAM. Centring the key row on a bump column met the map but cost 107 ps of setup (run r07), so the row stays at the east edge; four floorplan trials are in `runs/t07_ir_floorplan.rst`.
+- The `record` check: runs/signoff.csv still holds r06's figures. The next run with `SIGNOFF_RECORD=1 make signoff` writes r08's successor.
+- `make signoff` has not yet run once, uninterrupted, from a clean checkout: r08 was restarted twice after fixes that it showed.
+- Lint still needs `-Wno-MULTIDRIVEN` for `u_reorder.work` and `u_reorder.slot_bank`, packed vectors written per slot from eight group-clock processes.
+- Two mutants are set aside by sign-off's rule and caught by no test: the readback-select term in `fkh_config` and the scan-enable term of the key SRAM write. Both show only while `scan_en` is high, and a reset must follow scan use, so no port test can show them (the `reset` run now applies that sequence).
+- The key SRAMs are clocked from the ungated root, which the abstract SRAM view charges at about 5.9 mW each in idle. The standard-cell idle ratio does not count it.
 
 ## Tools
 
