@@ -285,10 +285,10 @@ proc remove_unloaded {net} {
 
 set lead_master [[ord::get_db] findMaster $clock_root_buffer]
 set lead_buffers 0
-proc add_lead_buffer {net location {loads registers}} {
+proc add_lead_buffer {net location {loads registers} {prefix sram_lead}} {
   global block lead_master lead_buffers
-  set buffer [odb::dbInst_create $block $lead_master sram_lead_buffer_$lead_buffers]
-  set output_net [odb::dbNet_create $block sram_lead_$lead_buffers]
+  set buffer [odb::dbInst_create $block $lead_master ${prefix}_buffer_$lead_buffers]
+  set output_net [odb::dbNet_create $block ${prefix}_$lead_buffers]
   incr lead_buffers
   $output_net setSigType CLOCK
   foreach iterm [expr {$loads eq "none" ? {} : [$net getITerms]}] {
@@ -405,6 +405,86 @@ foreach inst [$block getInsts] {
   puts $report [format "%-36s %-48s %9.1f %9.1f %8.1f" [$inst getName] $tap_net $launch $late [expr {$launch - $late}]]
 }
 puts $report "lead buffers $lead_buffers"
+close $report
+
+# port register balance
+# Port delays count from the mean clock arrival of the port registers, and sign-off holds every
+# port register within 45.5 ps of that mean at its early and late arrival alike. The tree put
+# the descriptor registers behind their gate 13 ps ahead of the mean on average and 22 ps at
+# worst, which sign-off read as 47.0 ps in run r08. A gate whose port registers lead the mean
+# by more than port_lead_ps gets a buffer after it, one a round.
+proc port_register_pins {} {
+  set inputs [get_ports -filter "direction == input" {desc_* res_*}]
+  set outputs [get_ports -filter "direction == output" {desc_* res_*}]
+  set cells [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+    [get_fanin -to $outputs -startpoints_only -only_cells -flat]]
+  set pins [dict create]
+  foreach cell $cells {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL"} continue
+    set master [$inst getMaster]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$master isBlock] || [string match ICG* [$master getName]]} continue
+    dict set pins [$inst getName] $clock_pin
+  }
+  return [dict values $pins]
+}
+
+# first clock gate above a register, or none for the ungated tree
+proc gate_above {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { return $inst }
+    if {![is_clock_buffer $inst]} { return "" }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+set port_pins [port_register_pins]
+set port_gates [dict create]
+foreach iterm $port_pins {
+  set gate [gate_above $iterm]
+  if {$gate ne ""} { dict lappend port_gates [$gate getName] $iterm }
+}
+set port_buffers [dict create]
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  set total 0.0
+  foreach iterm $port_pins { set total [expr {$total + [arrival $iterm max]}] }
+  set mean [expr {$total / [llength $port_pins]}]
+  set changed 0
+  dict for {name iterms} $port_gates {
+    set sum 0.0
+    foreach iterm $iterms { set sum [expr {$sum + [arrival $iterm max]}] }
+    if {$mean - $sum / [llength $iterms] <= $port_lead_ps} continue
+    set gate [$block findInst $name]
+    set net [[$gate findITerm GCLK] getNet]
+    if {[dict exists $port_buffers $name]} { set net [[[lindex [dict get $port_buffers $name] end] findITerm Y] getNet] }
+    dict lappend port_buffers $name [add_lead_buffer $net [$gate getLocation] registers port_lead]
+    incr changed
+  }
+  if {!$changed} break
+}
+
+estimate_parasitics -placement
+set arrivals [lmap iterm $port_pins { arrival $iterm max }]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set report [open $report_dir/4_1_cts_port_registers.txt w]
+puts $report [format "port_registers  %d" [llength $port_pins]]
+puts $report [format "mean_ps         %.1f" $mean]
+puts $report [format "earliest_ps     %.1f" [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}]]
+puts $report [format "latest_ps       %.1f" [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]]
+puts $report [format "%-40s %9s %9s %9s %8s" gate registers mean_ps earliest_ps buffers]
+dict for {name iterms} $port_gates {
+  set times [lmap iterm $iterms { arrival $iterm max }]
+  set buffers [expr {[dict exists $port_buffers $name] ? [llength [dict get $port_buffers $name]] : 0}]
+  puts $report [format "%-40s %9d %9.1f %9.1f %8d" $name [llength $iterms] \
+    [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}] [expr {[tcl::mathfunc::min {*}$times] - $mean}] $buffers]
+}
 close $report
 
 global_connect

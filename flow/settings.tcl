@@ -119,6 +119,8 @@ set leaf_span 60.0
 # SRAM clock lead over the earliest launching register, read at the slow corner of the tree stage
 set sram_clock_lead_ps 40
 set sram_branch_spacing 30.0
+# lead over the port registers' mean arrival that a clock gate's port registers may keep
+set port_lead_ps 5
 
 # routing layers
 set signal_layers {M2 M7}
