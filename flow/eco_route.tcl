@@ -1,12 +1,14 @@
 source flow/common.tcl
 read_db $build_dir/5_3_eco_shift.odb
 
-# Every signal wire is destroyed and routed again from the guides. Routed incrementally,
+# Every data wire is destroyed and routed again from the guides. Routed incrementally,
 # with guides only for the nets that lost their wires, the r06 trial and run r08 stood at
 # about 640 and 730 markers after a few passes, shorts and spacing on every layer, even for
 # 108 changed cells. A route from the guides converges like the full route.
+# Clock wires are kept, since the ECO changes no tree cell. Run r08 routed them again too, and
+# FF hold on three scan hops between clock branches fell from +2 to -7.0 ps.
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net isSpecial]} continue
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }

@@ -17,7 +17,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 global_route -start_incremental
 
-set eco_hold_margin_ps 2
+set eco_hold_margin_ps 4
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin 0 -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin 0
