@@ -28,7 +28,7 @@ CTS_REPAIR_INPUTS := $(BUILD_DIR)/4_1_cts.odb $(FLOW_COMMON) flow/cts_repair.tcl
 GRT_INPUTS := $(BUILD_DIR)/4_2_cts_repair.odb $(FLOW_COMMON) flow/global_route.tcl flow/shift_hold.tcl
 ROUTE_INPUTS := $(BUILD_DIR)/5_1_grt.odb $(FLOW_COMMON) flow/detail_route.tcl
 ECO_INPUTS := $(BUILD_DIR)/5_2_route.odb $(FLOW_COMMON) flow/eco_extract.tcl flow/eco.tcl flow/eco_mode.tcl flow/eco_shift.tcl \
-  flow/eco_route.tcl flow/eco_report.tcl scripts/route_watch.sh
+  flow/eco_route.tcl flow/eco_report.tcl scripts/route_watch.sh scripts/eco_route.sh
 FILL_INPUTS := $(BUILD_DIR)/5_3_eco.odb $(FLOW_COMMON) flow/fill.tcl
 FINAL_INPUTS := $(BUILD_DIR)/5_4_fill.odb $(FLOW_COMMON) flow/final.tcl flow/final_hold.tcl flow/route_image.tcl
 GDS_INPUTS := $(BUILD_DIR)/6_final.def flow/gds.py
@@ -172,7 +172,7 @@ $(BUILD_DIR)/5_1_grt.stamp: $(BUILD_DIR)/5_1_grt.hash
 	cp $< $@
 
 $(BUILD_DIR)/5_2_route.stamp: $(BUILD_DIR)/5_2_route.hash
-	$(OPENROAD) -log $(LOG_DIR)/5_2_route.log flow/detail_route.tcl
+	$(if $(ROUTE_LOCK),flock $(ROUTE_LOCK)) $(OPENROAD) -log $(LOG_DIR)/5_2_route.log flow/detail_route.tcl
 	cp $< $@
 
 # ECO on the routed database
@@ -184,14 +184,18 @@ $(BUILD_DIR)/5_2_route.stamp: $(BUILD_DIR)/5_2_route.hash
 ECO_MARKER_LIMIT ?= 20000
 ROUTE_LOCK ?=
 $(BUILD_DIR)/5_3_eco.stamp: $(BUILD_DIR)/5_3_eco.hash
-	$(OPENROAD) -log $(LOG_DIR)/5_3_eco_extract.log flow/eco_extract.tcl
-	$(OPENROAD) -log $(LOG_DIR)/5_3_eco.log flow/eco.tcl
-	$(OPENROAD) -log $(LOG_DIR)/5_3_eco_shift.log flow/eco_shift.tcl
-	scripts/route_watch.sh $(LOG_DIR)/5_3_eco_route.log $(ECO_MARKER_LIMIT) \
-	  $(if $(ROUTE_LOCK),flock $(ROUTE_LOCK)) $(OPENROAD) flow/eco_route.tcl
-	grep -h "Number of violations" $(LOG_DIR)/5_3_eco_route.log >> $(BUILD_DIR)/reports/5_3_eco_summary.txt
-	ECO_MODE=func $(OPENROAD) -log $(LOG_DIR)/5_3_eco_func_after.log flow/eco_report.tcl
-	ECO_MODE=shift $(OPENROAD) -log $(LOG_DIR)/5_3_eco_shift_after.log flow/eco_report.tcl
+	for round in 1 2; do \
+	  export ECO_ROUND=$$round; \
+	  $(OPENROAD) -log $(LOG_DIR)/5_3_eco_$${round}_extract.log flow/eco_extract.tcl && \
+	  $(OPENROAD) -log $(LOG_DIR)/5_3_eco_$$round.log flow/eco.tcl && \
+	  $(OPENROAD) -log $(LOG_DIR)/5_3_eco_$${round}_shift.log flow/eco_shift.tcl && \
+	  scripts/eco_route.sh $$round $(LOG_DIR)/5_3_eco_$${round}_route.log $(ECO_MARKER_LIMIT) \
+	    $(if $(ROUTE_LOCK),flock $(ROUTE_LOCK)) $(OPENROAD) flow/eco_route.tcl && \
+	  grep -h "Number of violations" $(LOG_DIR)/5_3_eco_$${round}_route.log >> $(BUILD_DIR)/reports/5_3_eco_$${round}_summary.txt \
+	  || exit 1; \
+	done
+	ECO_ROUND=2 ECO_MODE=func $(OPENROAD) -log $(LOG_DIR)/5_3_eco_func_after.log flow/eco_report.tcl
+	ECO_ROUND=2 ECO_MODE=shift $(OPENROAD) -log $(LOG_DIR)/5_3_eco_shift_after.log flow/eco_report.tcl
 	cp $< $@
 
 $(BUILD_DIR)/5_4_fill.stamp: $(BUILD_DIR)/5_4_fill.hash

@@ -1,9 +1,9 @@
 source flow/common.tcl
 source flow/eco_mode.tcl
-open_corners $build_dir/5_2_route.odb
+open_corners $build_dir/$eco_input
 
-read_corner_parasitics $build_dir/5_3_eco.spef
-modal_reports 5_3_eco_func_before
+read_corner_parasitics $build_dir/$eco_stage.spef
+modal_reports ${eco_stage}_func_before
 
 # functional repair
 puts "eco: [protect_clock_network 1] clock nets held"
@@ -23,7 +23,17 @@ repair_design -slew_margin 20
 repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $eco_setup_margin_ps
 
-legalize_changes $snapshot 5_3_eco_func
-global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_func_congestion.rpt
+# descriptor inputs
+# Input delays count from the register nearest the mean clock arrival, which sign-off picks one
+# corner at a time. Run r09 missed hold at FF by up to 8.6 ps on 420 descriptor inputs that
+# this session read at 4 ps or more, so their paths are repaired again with 16 ps more margin.
+# Their setup slack was at least 48 ps.
+set_false_path -hold -from [all_registers]
+set_false_path -hold -from [get_ports {res_ready rst_n scan_en scan_in[*]}]
+set_false_path -hold -to [all_outputs]
+repair_timing -hold -hold_margin [expr {$eco_hold_margin_ps + 16}] -setup_margin $eco_setup_margin_ps
+
+legalize_changes $snapshot ${eco_stage}_func
+global_route -end_incremental -congestion_report_file $report_dir/${eco_stage}_func_congestion.rpt
 protect_clock_network 0
-write_db $build_dir/5_3_eco_func.odb
+write_db $build_dir/${eco_stage}_func.odb

@@ -1,3 +1,11 @@
+# ECO rounds
+# Round 1 starts from the routed database and lays every data wire again. Round 2 starts from
+# round 1 and mends what that route moved, with an incremental route of the changed nets only.
+set eco_round $::env(ECO_ROUND)
+set eco_input [expr {$eco_round == 1 ? "5_2_route.odb" : "5_3_eco_1.odb"}]
+set eco_output [expr {$eco_round == 1 ? "5_3_eco_1.odb" : "5_3_eco.odb"}]
+set eco_stage 5_3_eco_$eco_round
+
 # one constraint mode at both corners
 proc open_mode {database mode} {
   global platform_dir flow_dont_use clock_wire_layer

@@ -1,12 +1,12 @@
 source flow/common.tcl
 source flow/eco_mode.tcl
-open_mode $build_dir/5_3_eco_func.odb shift
+open_mode $build_dir/${eco_stage}_func.odb shift
 
 # The parasitics are those of the routed database. Nets that the functional session changed
 # are read with their old wires or, when new, without any, which makes their hold delay
 # slightly pessimistic.
-read_corner_parasitics $build_dir/5_3_eco.spef
-modal_reports 5_3_eco_shift_before
+read_corner_parasitics $build_dir/$eco_stage.spef
+modal_reports ${eco_stage}_shift_before
 
 # shift repair
 # scan_en is free in this mode, so its tree is buffered for slew here and its SE pins and
@@ -32,7 +32,7 @@ set_false_path -hold -from [get_ports {desc_data[*] desc_valid res_ready}]
 set_false_path -hold -to [all_outputs]
 repair_timing -hold -hold_margin [expr {$eco_hold_margin_ps + 15}] -setup_margin 0
 
-legalize_changes $snapshot 5_3_eco_shift
-global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_shift_congestion.rpt
+legalize_changes $snapshot ${eco_stage}_shift
+global_route -end_incremental -congestion_report_file $report_dir/${eco_stage}_shift_congestion.rpt
 protect_clock_network 0
-write_db $build_dir/5_3_eco_shift.odb
+write_db $build_dir/${eco_stage}_shift.odb

@@ -115,7 +115,7 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 # a leaf buffer further than this from the centre of its registers is moved to it, and a leaf
 # whose registers span more than leaf_span (width plus height) is split in two
 set leaf_distance 10.0
-set leaf_span 60.0
+set leaf_span 40.0
 # SRAM clock lead over the earliest launching register, read at the slow corner of the tree stage
 set sram_clock_lead_ps 40
 set sram_branch_spacing 30.0
