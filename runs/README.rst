@@ -148,3 +148,23 @@ constraints. A dash means that the stage was not reached.
      - 0
      - 9,329 cells, 215 taps, 9,831 macros, 50.3%
      - r08_closure_pass.rst
+   * - t09
+     - 9e07992
+     - tree-stage port balance and IR grid trials on r08's databases
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - one buffer after the ingress gate
+     - t09_closure.rst
+   * - r09
+     - 9e07992
+     - clean clone, uninterrupted ``make signoff`` (SIGNOFF FAIL, 24 checks passed)
+     - -15.4 (sign-off, SS)
+     - -18.0
+     - func -8.6 (FF), shift -8.6 (FF), descriptor inputs
+     - 0
+     - 0
+     - 9,324 cells, 9,831 macros, 50.3%
+     - r09_closure_pass.rst
