@@ -330,7 +330,13 @@ SRAM gets its own buffered branch from the root. Measured at FF on the routed
 database of run r05, the lead is 0.7 to 58.5 ps, and hold at every SRAM data
 pin has 15.5 to 51.7 ps of slack.
 
-The port registers sit on one balanced branch along the south edge.
+The port registers sit along the south edge, behind the ingress gate (the
+descriptor inputs), the first result gate (the result outputs) and a few
+ungated leaves. Port budgets count from their mean clock arrival, and every
+port register must lie within 5% of the period (45.5 ps) of that mean at each
+corner, for its early and its late arrival alike. The derates alone spread
+the two by about 45 ps at SS, so a gate whose port registers lead the mean
+late arrival at SS by more than 5 ps gets a buffer after it in the flow.
 
 
 Test
