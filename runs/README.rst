@@ -168,3 +168,13 @@ constraints. A dash means that the stage was not reached.
      - 0
      - 9,324 cells, 9,831 macros, 50.3%
      - r09_closure_pass.rst
+   * - r10
+     - 4d06b80
+     - clean clone, ``make signoff``; in the ECO's second round at this commit
+     - +4.7 (flow, after the first ECO round)
+     - 0
+     - -4.0 (FF, flow, three endpoints)
+     - 0
+     - 589 after the second round's first pass
+     - \-
+     - \-

@@ -62,6 +62,7 @@ Open:
 - Hold at FF (-8.6 ps, 420 endpoints) and TT (-3.4 ps) on the descriptor inputs. The port balance delays their registers by about 9 ps against the mean, and the flow's input reference differs from sign-off's one-corner reference by up to 13 ps. Commit 4d06b80 repairs them with 16 ps more margin; not yet run through.
 - Clock slew at TT, 71.8 ps on five pins of one 53 um leaf. Commit 4d06b80 splits leaves over 40 um; not yet run through.
 - IR drop on VSS, 2.84% against 2.4%, in `signoff/pending` with its analysis (`runs/t07_ir_floorplan.rst`, `runs/t09_closure.rst`). The top straps carry most of the drop and are at the densest the technology allows, and the project's model estimates about 2.2% with the specification's SRAM power instead of sign-off's count, which adds 36.4 mW of key SRAM clock-pin power from the abstract views.
+- Run r10 (`SIGNOFF_RECORD=1 make signoff` on a clean clone of 4d06b80) was still in the ECO's second round when this commit was made, so it has no verdict here. After the first round's route the flow read setup at +4.7 ps and FF hold at -4.0 ps on three endpoints; the second round changed 45 cells, and its incremental route ended its first pass at 589 markers. These are the flow's own reports, not sign-off figures.
 - Release 1.0 and the hand-off views from a passing or final release run.
 - Lint still needs `-Wno-MULTIDRIVEN` for `u_reorder.work` and `u_reorder.slot_bank`, packed vectors written per slot from eight group-clock processes.
 - Two mutants are set aside by sign-off's rule and caught by no test: the readback-select term in `fkh_config` and the scan-enable term of the key SRAM write. Both show only while `scan_en` is high, and a reset must follow scan use, so no port test can show them (the `reset` run now applies that sequence).
