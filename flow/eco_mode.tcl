@@ -1,6 +1,6 @@
 # ECO rounds
-# Round 1 starts from the routed database and lays every data wire again. Round 2 starts from
-# round 1 and mends what that route moved, with an incremental route of the changed nets only.
+# Round 1 starts from the routed database, round 2 from round 1's result, and mends what that
+# route moved. Each round lays every data wire again from the guides.
 set eco_round $::env(ECO_ROUND)
 set eco_input [expr {$eco_round == 1 ? "5_2_route.odb" : "5_3_eco_1.odb"}]
 set eco_output [expr {$eco_round == 1 ? "5_3_eco_1.odb" : "5_3_eco.odb"}]

@@ -2,18 +2,18 @@ source flow/common.tcl
 source flow/eco_mode.tcl
 read_db $build_dir/${eco_stage}_shift.odb
 
-# In round 1 every data wire is destroyed and routed again from the guides. Routed
+# In each round every data wire is destroyed and routed again from the guides. Routed
 # incrementally, with guides only for the nets that lost their wires, the r06 trial and run r08
 # stood at about 640 and 730 markers after a few passes, shorts and spacing on every layer, even
-# for 108 changed cells. A route from the guides converges like the full route. Clock wires are
-# kept, since the ECO changes no tree cell. Run r08 routed them again too, and FF hold on three
-# scan hops between clock branches fell from +2 to -7.0 ps.
-if {$eco_round == 1} {
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
+# for 108 changed cells; run r10's second round, incremental for 45 new cells, stood at 589 and
+# 350 markers after two passes and stopped twice on DRT-1231 at pins of untouched nets. A route
+# from the guides converges like the full route (run r10's first round: 0 markers). Clock wires
+# are kept, since the ECO changes no tree cell. Run r08 routed them again too, and FF hold on
+# three scan hops between clock branches fell from +2 to -7.0 ps.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 
 # pins that lost their access in an earlier attempt of this round
