@@ -170,11 +170,11 @@ constraints. A dash means that the stage was not reached.
      - r09_closure_pass.rst
    * - r10
      - 4d06b80
-     - clean clone, ``make signoff``; in the ECO's second round at this commit
+     - clean clone, ``make signoff``; stopped in the ECO's second round, whose incremental route stopped twice on DRT-1231 (no verdict)
      - +4.7 (flow, after the first ECO round)
      - 0
      - -4.0 (FF, flow, three endpoints)
      - 0
-     - 589 after the second round's first pass
+     - 0 after round 1; 589 and 350 in round 2, whose third attempt the session's end cut
      - \-
-     - \-
+     - this table

@@ -58,11 +58,11 @@ Closed:
 - CI: sign-off's lock, design, bench, mutants and coverage; lint; the RTL equivalence proof and its bad case; the four-state check; the flow through global placement with its checks; `signoff run --early`; the floorplan and scan check; every own check against its bad input.
 
 Open:
-- Setup at SS, -15.4 ps on two endpoints in the Toeplitz hash. The ECO repaired it to +5.1 ps on the routed wires, and its route, which lays every data wire again, moved it back. Commit 4d06b80 adds a second ECO round with an incremental route of the changed nets; it has not run through a whole pass.
+- Setup at SS, -15.4 ps on two endpoints in the Toeplitz hash. The ECO repaired it to +5.1 ps on the routed wires, and its route, which lays every data wire again, moved it back. Commit 4d06b80 added a second ECO round, and commit bd02e7e routes it from the guides and repairs setup with 12 ps of margin.
 - Hold at FF (-8.6 ps, 420 endpoints) and TT (-3.4 ps) on the descriptor inputs. The port balance delays their registers by about 9 ps against the mean, and the flow's input reference differs from sign-off's one-corner reference by up to 13 ps. Commit 4d06b80 repairs them with 16 ps more margin; not yet run through.
 - Clock slew at TT, 71.8 ps on five pins of one 53 um leaf. Commit 4d06b80 splits leaves over 40 um; not yet run through.
 - IR drop on VSS, 2.84% against 2.4%, in `signoff/pending` with its analysis (`runs/t07_ir_floorplan.rst`, `runs/t09_closure.rst`). The top straps carry most of the drop and are at the densest the technology allows, and the project's model estimates about 2.2% with the specification's SRAM power instead of sign-off's count, which adds 36.4 mW of key SRAM clock-pin power from the abstract views.
-- Run r10 (`SIGNOFF_RECORD=1 make signoff` on a clean clone of 4d06b80) was still in the ECO's second round when this commit was made, so it has no verdict here. After the first round's route the flow read setup at +4.7 ps and FF hold at -4.0 ps on three endpoints; the second round changed 45 cells, and its incremental route ended its first pass at 589 markers. These are the flow's own reports, not sign-off figures.
+- Run r10 (`SIGNOFF_RECORD=1 make signoff` on a clean clone of 4d06b80) has no verdict. After the first ECO round's route (0 markers) the flow read setup at +4.7 ps and FF hold at -4.0 ps on three endpoints; the second round changed 45 cells, and its incremental route stood at 589 and then 350 markers, stopped twice on DRT-1231 at pins of untouched nets, and its third attempt was cut by the end of the session. These are the flow's own reports, not sign-off figures. Commit bd02e7e therefore routes both ECO rounds from the guides with every data wire laid again, and repairs with 12 ps of setup and 8 ps of hold margin; run r11 takes it through from a clean clone.
 - Release 1.0 and the hand-off views from a passing or final release run.
 - Lint still needs `-Wno-MULTIDRIVEN` for `u_reorder.work` and `u_reorder.slot_bank`, packed vectors written per slot from eight group-clock processes.
 - Two mutants are set aside by sign-off's rule and caught by no test: the readback-select term in `fkh_config` and the scan-enable term of the key SRAM write. Both show only while `scan_en` is high, and a reset must follow scan use, so no port test can show them (the `reset` run now applies that sequence).
