@@ -29,11 +29,12 @@ GRT_INPUTS := $(BUILD_DIR)/4_2_cts_repair.odb $(FLOW_COMMON) flow/global_route.t
 ROUTE_INPUTS := $(BUILD_DIR)/5_1_grt.odb $(FLOW_COMMON) flow/detail_route.tcl
 ECO_INPUTS := $(BUILD_DIR)/5_2_route.odb $(FLOW_COMMON) flow/eco_extract.tcl flow/eco.tcl flow/eco_mode.tcl flow/eco_shift.tcl \
   flow/eco_route.tcl flow/eco_report.tcl scripts/route_watch.sh scripts/eco_route.sh
-FILL_INPUTS := $(BUILD_DIR)/5_3_eco.odb $(FLOW_COMMON) flow/fill.tcl
+VT_INPUTS := $(BUILD_DIR)/5_3_eco.odb $(FLOW_COMMON) flow/eco_vt.tcl
+FILL_INPUTS := $(BUILD_DIR)/5_3_vt.odb $(FLOW_COMMON) flow/fill.tcl
 FINAL_INPUTS := $(BUILD_DIR)/5_4_fill.odb $(FLOW_COMMON) flow/final.tcl flow/final_hold.tcl flow/route_image.tcl
 GDS_INPUTS := $(BUILD_DIR)/6_final.def flow/gds.py
 
-.PHONY: synth floorplan scan place repair detail cts cts-repair grt route eco fill final gds flow ci early \
+.PHONY: synth floorplan scan place repair detail cts cts-repair grt route eco eco-vt fill final gds flow ci early \
   check-floorplan check-floorplan-bad clean-flow FORCE \
   views lef liberty liberty-ss liberty-ff netlist spef sdc scan-shift signoff
 
@@ -48,6 +49,7 @@ cts-repair: $(BUILD_DIR)/4_2_cts_repair.stamp
 grt: $(BUILD_DIR)/5_1_grt.stamp
 route: $(BUILD_DIR)/5_2_route.stamp
 eco: $(BUILD_DIR)/5_3_eco.stamp
+eco-vt: $(BUILD_DIR)/5_3_vt.stamp
 fill: $(BUILD_DIR)/5_4_fill.stamp
 final: $(BUILD_DIR)/6_final.stamp
 gds: $(BUILD_DIR)/6_gds.stamp
@@ -96,7 +98,10 @@ $(BUILD_DIR)/5_2_route.hash: $(BUILD_DIR)/5_1_grt.stamp FORCE
 $(BUILD_DIR)/5_3_eco.hash: $(BUILD_DIR)/5_2_route.stamp FORCE
 	$(call input_hash,$(BUILD_DIR)/5_3_eco.odb,$(ECO_INPUTS))
 
-$(BUILD_DIR)/5_4_fill.hash: $(BUILD_DIR)/5_3_eco.stamp FORCE
+$(BUILD_DIR)/5_3_vt.hash: $(BUILD_DIR)/5_3_eco.stamp FORCE
+	$(call input_hash,$(BUILD_DIR)/5_3_vt.odb,$(VT_INPUTS))
+
+$(BUILD_DIR)/5_4_fill.hash: $(BUILD_DIR)/5_3_vt.stamp FORCE
 	$(call input_hash,$(BUILD_DIR)/5_4_fill.odb,$(FILL_INPUTS))
 
 $(BUILD_DIR)/6_final.hash: $(BUILD_DIR)/5_4_fill.stamp FORCE
@@ -196,6 +201,11 @@ $(BUILD_DIR)/5_3_eco.stamp: $(BUILD_DIR)/5_3_eco.hash
 	done
 	ECO_ROUND=2 ECO_MODE=func $(OPENROAD) -log $(LOG_DIR)/5_3_eco_func_after.log flow/eco_report.tcl
 	ECO_ROUND=2 ECO_MODE=shift $(OPENROAD) -log $(LOG_DIR)/5_3_eco_shift_after.log flow/eco_report.tcl
+	cp $< $@
+
+# hold by threshold flavour on the routed database, no route (flow/eco_vt.tcl)
+$(BUILD_DIR)/5_3_vt.stamp: $(BUILD_DIR)/5_3_vt.hash
+	$(OPENROAD) -log $(LOG_DIR)/5_3_vt.log flow/eco_vt.tcl
 	cp $< $@
 
 $(BUILD_DIR)/5_4_fill.stamp: $(BUILD_DIR)/5_4_fill.hash

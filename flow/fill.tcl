@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_db $build_dir/5_3_eco.odb
+read_db $build_dir/5_3_vt.odb
 
 # Fill goes in after routing, so only filler cells are used. Decap cells carry metal that
 # can break spacing to the routed wires. The placer fills a gap with the threshold flavour of
