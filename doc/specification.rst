@@ -810,7 +810,9 @@ testbench runs:
 No SRAM is enabled during the idle run, and at least 92% of the flops are
 behind clock gates. LVT is the base flavor for flops and the clock tree. SLVT
 is used only where a path needs it, on at most 35% of the cells, and leakage
-recovery follows timing closure.
+recovery follows timing closure. After the ECO, the driver of a pin whose
+hold the final route left short may take the next slower flavor of the same
+footprint, RVT for an LVT flop; the swap changes no wire.
 
 
 Budgets

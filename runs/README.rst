@@ -178,3 +178,23 @@ constraints. A dash means that the stage was not reached.
      - 0 after round 1; 589 and 350 in round 2, whose third attempt the session's end cut
      - \-
      - this table
+   * - r11
+     - bd02e7e
+     - clean clone, uninterrupted ``make signoff`` (SIGNOFF FAIL, 25 checks passed)
+     - +4.7 (sign-off, SS)
+     - 0
+     - func -7.3 (FF), shift -7.3 (FF), one SI pin
+     - 0
+     - 0
+     - 9,495 cells, 9,831 macros, 50.8%
+     - r11_closure_pass.rst
+   * - r12
+     - dadcc63 (stages to the ECO from r11)
+     - r11's build folder through the flavour stage to sign-off (SIGNOFF OPEN, 26 checks passed)
+     - +4.7 (sign-off, SS)
+     - 0
+     - +1.1 (FF), +12.7 (TT)
+     - 0
+     - 0
+     - 9,495 cells, 9,831 macros, 50.8%
+     - r12_vt_hold.rst

@@ -4,16 +4,16 @@ fkh,bench_power_end_ns,3704
 fkh,bench_power_start_ns,1096
 fkh,bench_random_flow_keys_per_kcycle,975
 fkh,bench_single_flow_keys_per_kcycle,250
-fkh,cell_area_um2,9323.74
+fkh,cell_area_um2,9494.8
 fkh,core_area_um2,38496.8
 fkh,die_area_um2,40256.7
 fkh,excepted_endpoints,40
 fkh,exceptions,7
-fkh,hold_slack_ns,-0.008608
+fkh,hold_slack_ns,0.001067
 fkh,max_delays_ns,0.909
 fkh,period_ns,0.909
-fkh,power_mw,86.2676
-fkh,setup_slack_ns,-0.015436
+fkh,power_mw,87.1077
+fkh,setup_slack_ns,0.004664
 fkh,synth_cells,56740
 fkh,timed_endpoints,45694
-fkh,wire_length_um,594620
+fkh,wire_length_um,602132
