@@ -67,6 +67,7 @@ Open:
 - IR drop on VSS, 2.85% against 2.4%, in `signoff/pending` with its analysis (`runs/t07_ir_floorplan.rst`, `runs/t09_closure.rst`). The top straps carry most of the drop and are at the densest the technology allows, and the project's model estimates about 2.2% with the specification's SRAM power instead of sign-off's count, which adds about 36 mW of key SRAM clock-pin power from the abstract views.
 - Release 1.0: the clean release run of dadcc63 or later, its record, and the views from it.
 - The scan hop `u_reorder.readback[189]` to `u_config.table_entries[238]/SI` holds by 1.1 ps at FF, and only because its launching flop is now RVT, the slowest flavour. A full data route in the ECO moves such short hops between gated branches by up to about 15 ps; the flavour stage cannot mend a hop whose driver is already RVT.
+- The bank clock gates' own clock pins see up to 93.9 ps of slew at TT (`g_bank[3].u_bank.u_bank_gate.u_icg/CLK`, 69.4 ps at bank 0), in the flow's extraction of r12's final database, which gives exactly sign-off's 36.4 ps at the register pins. Sign-off's clock-slew check judges register clock pins only, so these pins are not judged against 60 ps; their Liberty limit of 320 ps is met.
 - Lint still needs `-Wno-MULTIDRIVEN` for `u_reorder.work` and `u_reorder.slot_bank`, packed vectors written per slot from eight group-clock processes.
 - Two mutants are set aside by sign-off's rule and caught by no test: the readback-select term in `fkh_config` and the scan-enable term of the key SRAM write. Both show only while `scan_en` is high, and a reset must follow scan use, so no port test can show them (the `reset` run now applies that sequence).
 - The key SRAMs are clocked from the ungated root, which the abstract SRAM view charges at about 5.9 mW each in idle. The standard-cell idle ratio does not count it.
