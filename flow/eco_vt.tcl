@@ -1,9 +1,10 @@
 source flow/common.tcl
 
 # Hold by threshold flavour on the routed database
-# A full ECO route lays every data wire again and moves short hold paths by up to 15 ps: in
-# run r11 the scan hop u_reorder.readback[189] to u_config.table_entries[238]/SI went to
-# -7.3 ps at FF after the second round's route, the same hop that run r08 missed by 7.0 ps.
+# A full ECO route lays every data wire again and can remove the detour on which a short hold
+# path rests: in run r11 the scan hop u_reorder.readback[189] to u_config.table_entries[238]/SI
+# lost 29.6 ps of data delay in the second round's route and went to -7.3 ps at FF, the same
+# hop that run r08 missed by 7.0 ps.
 # Here the driver of each data pin that misses the hold margin at FF takes the next slower
 # flavour (SLVT to LVT to RVT). In ASAP7 the three flavours of a cell share the footprint and
 # every pin shape, which the stage checks for each swap, so no wire changes and no route runs.

@@ -68,12 +68,17 @@ It is a scan hop between two gated branches: the launching flop's clock
 arrives 41.5 ps before the capturing one's at FF (188.9 against 230.4 ps),
 since the table gate's branch carries two lead buffers, and the data path is
 the flop's output and 0.4 ps of wire. The same hop missed by 7.0 ps in run
-r08. After the first ECO round's route the flow did not list it among the 16
-endpoints under 8 ps; the second round's route, which lays every data wire
-again, moved it to -7.3 ps, and the flow's reading after that route equals
-sign-off's to the tenth of a picosecond. A repair before a full route cannot
-hold a path that the route moves by 15 ps, and an incremental route did not
-converge in run r10.
+r08. After the first ECO round's route the flow read it at +28.2 ps: the
+flop's output then took 59.2 ps and its wire 4.6 ps. The second round's
+route, which lays every data wire again, made that wire short: 33.8 ps and
+0.4 ps, 29.6 ps less, while both clock arrivals stayed within 0.3 ps. With the
+hold time of the sharper edge the slack fell to -7.3 ps, and the flow's
+reading after that route equals sign-off's to the tenth of a picosecond. The
+hop's hold had rested on a detour that the router was free to remove. A
+repair before a full route cannot hold such a path, and an incremental route
+did not converge in run r10. (Readings of the flow's timer on r11's
+databases: ``5_3_eco_1.odb`` with ``5_3_eco_2.spef`` and ``5_3_eco.odb`` with
+``5_3_eco_func_after.spef`` at FF.)
 
 Commit dadcc63 adds a stage after the ECO (``flow/eco_vt.tcl``) that mends
 such a miss without routing: the driver takes the next slower threshold

@@ -10,7 +10,7 @@ Routed design of run r12 (flow of commit dadcc63): three mirrored bank pairs alo
 
 The design is **not signed off**, and **release 1.0 has not been made**. The best result is run r12: **SIGNOFF OPEN**, 26 checks passed, with every timing check met; the one open item is the VSS IR drop, 2.85% against 2.4%, listed in `signoff/pending`. SIGNOFF OPEN is not SIGNOFF PASS.
 
-- Run r11 ran `SIGNOFF_RECORD=1 make signoff NUM_THREADS=12` once, uninterrupted, on a clean clone of commit bd02e7e with an empty build folder (`runs/r11_closure_pass.rst`): SIGNOFF FAIL with 25 checks passed. It missed hold on one scan hop (`u_reorder.readback[189]` to `u_config.table_entries[238]/SI`, -7.3 ps at FF and -1.5 ps at TT), which the ECO's last full data route had moved by about 15 ps.
+- Run r11 ran `SIGNOFF_RECORD=1 make signoff NUM_THREADS=12` once, uninterrupted, on a clean clone of commit bd02e7e with an empty build folder (`runs/r11_closure_pass.rst`): SIGNOFF FAIL with 25 checks passed. It missed hold on one scan hop (`u_reorder.readback[189]` to `u_config.table_entries[238]/SI`, -7.3 ps at FF and -1.5 ps at TT), whose wire the ECO's last full data route had made short: its hold had rested on a detour, and lost 29.6 ps of data delay.
 - Commit dadcc63 adds a stage after the ECO that mends such a miss without routing, by the next slower threshold flavour of the same footprint. Run r12 continued r11's build folder at dadcc63; make redid that stage and everything after it (`runs/r12_vt_hold.rst`). The hop went to +1.1 ps at FF. r12 is therefore not a clean run from an empty build folder.
 - Next: one uninterrupted `make signoff` from a clean checkout at the release commit, started early in a session, for release 1.0; with the VSS row still listed its best verdict is SIGNOFF OPEN.
 
@@ -66,7 +66,7 @@ Closed:
 Open:
 - IR drop on VSS, 2.85% against 2.4%, in `signoff/pending` with its analysis (`runs/t07_ir_floorplan.rst`, `runs/t09_closure.rst`). The top straps carry most of the drop and are at the densest the technology allows, and the project's model estimates about 2.2% with the specification's SRAM power instead of sign-off's count, which adds about 36 mW of key SRAM clock-pin power from the abstract views.
 - Release 1.0: the clean release run of dadcc63 or later, its record, and the views from it.
-- The scan hop `u_reorder.readback[189]` to `u_config.table_entries[238]/SI` holds by 1.1 ps at FF, and only because its launching flop is now RVT, the slowest flavour. A full data route in the ECO moves such short hops between gated branches by up to about 15 ps; the flavour stage cannot mend a hop whose driver is already RVT.
+- The scan hop `u_reorder.readback[189]` to `u_config.table_entries[238]/SI` holds by 1.1 ps at FF, and only because its launching flop is now RVT, the slowest flavour. A full data route in the ECO can remove a detour on which a short hop's hold rests (29.6 ps on this hop in r11); the flavour stage cannot mend a hop whose driver is already RVT.
 - The bank clock gates' own clock pins see up to 93.9 ps of slew at TT (`g_bank[3].u_bank.u_bank_gate.u_icg/CLK`, 69.4 ps at bank 0), in the flow's extraction of r12's final database, which gives exactly sign-off's 36.4 ps at the register pins. Sign-off's clock-slew check judges register clock pins only, so these pins are not judged against 60 ps; their Liberty limit of 320 ps is met.
 - Lint still needs `-Wno-MULTIDRIVEN` for `u_reorder.work` and `u_reorder.slot_bank`, packed vectors written per slot from eight group-clock processes.
 - Two mutants are set aside by sign-off's rule and caught by no test: the readback-select term in `fkh_config` and the scan-enable term of the key SRAM write. Both show only while `scan_en` is high, and a reset must follow scan use, so no port test can show them (the `reset` run now applies that sequence).
