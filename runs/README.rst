@@ -198,3 +198,13 @@ constraints. A dash means that the stage was not reached.
      - 0
      - 9,495 cells, 9,831 macros, 50.8%
      - r12_vt_hold.rst
+   * - r13
+     - cf0969a (release 1.0)
+     - clean clone, uninterrupted ``make signoff`` (SIGNOFF OPEN, 26 checks passed; open: ir)
+     - +4.7 (sign-off, SS)
+     - 0
+     - +1.1 (FF), +12.7 (TT)
+     - 0
+     - 0
+     - 9,495 cells, 9,831 macros, 50.8%
+     - r13_release.rst

@@ -1,16 +1,17 @@
 ============================
-Power reports of run r12
+Power reports of run r13
 ============================
 
 The three hand-off power reports were made by ``make power-reports`` on the
-final database of run r12 (flow of commit dadcc63, with the stages up to the
-ECO from run r11 at commit bd02e7e). ``scripts/power.sh`` builds the bench on
+final database of run r13 (flow of commit cf0969a, a clean run from an empty
+build folder without interruption). ``scripts/power.sh`` builds the bench on
 the routed netlist, runs ``workload``, ``quarter`` and ``idle``, and dumps
 each run's activity over the window that the run prints. ``scripts/power.tcl``
 then reads the dump, with the extracted parasitics, at SS (0.63 V, 100 C), and
 ``scripts/power_reports.py`` writes one report a run. The build of the bench
-took 205 s on 12 threads. The time of each power session was not measured,
-because no log of the power step records it.
+took 235 s on 12 threads. The time of each power session was not measured,
+because no log of the power step records it. Every figure of the reports is
+the same as in run r12.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +45,7 @@ Both ratios meet the specification's limits. The full-load report:
 
 .. code-block:: text
 
-   power report, run r12, bench run workload (back-to-back descriptors over random flows, hits writing back)
+   power report, run r13, bench run workload (back-to-back descriptors over random flows, hits writing back)
    routed netlist with extracted parasitics at SS (0.63 V, 100 C), activity from 1096 to 3704 ns
 
    group             internal mW  switching mW  leakage mW   total mW
@@ -98,7 +99,7 @@ move the idle ratio to 0.096 and the quarter ratio to between 0.329 and
 ``set_power_activity -pins`` changed nothing in ``report_power``, because the
 pins kept their unknown origin, so the bound could not be measured.
 
-In r12 these reports are the power step of the sign-off level run
+In r13 these reports are the power step of the sign-off level run
 (``scripts/signoff_level.sh``). That step passed, with idle at 0.097 and the
 quarter run at 0.333 of full load, so there is no separate own power check to
 compare them with. The idle run's SRAM enables were checked again by
