@@ -798,7 +798,9 @@ sign-off drop is the more severe count. The limits of release 1.0 added the
 figures above to the views' power as well, which counted every SRAM twice
 and gave that database 87.1 mW, VDD 2.35% and VSS 2.85%. Counted once, the
 same database gives 72.3 mW, VDD 2.21% and VSS 2.63% with the centred bump
-array, and 2.18% and 2.03% at the chosen offset.
+array, and 2.18% and 2.03% at the chosen offset. Release 1.1's run r15 gives
+the same view power for each SRAM (6.058 to 6.064 mW for a key SRAM, 1.743
+to 2.103 mW for a bank), 71.9 mW in all, VDD 2.18% and VSS 2.06%.
 
 The project's own IR map (``make ir-maps`` where sign-off has not run) uses
 the figures above, or the views' power alone when asked to count as sign-off

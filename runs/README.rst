@@ -228,3 +228,13 @@ constraints. A dash means that the stage was not reached.
      - 0
      - 9,399.9 cells, 9,831 macros, 50.5%
      - r14_release_candidate.rst
+   * - r15
+     - 5b4d55a
+     - clean clone, uninterrupted ``make signoff`` (SIGNOFF PASS, 28 checks passed; release 1.1)
+     - +14.9 (sign-off, SS)
+     - 0
+     - func +6.2 (FF), shift +6.2 (FF)
+     - 0
+     - 0
+     - 9,405.3 cells, 9,831 macros, 50.5%
+     - r15_release.rst
