@@ -268,3 +268,22 @@ check-floorplan-bad: $(BUILD_DIR)/3_1_place.stamp
 clean-flow:
 	rm -rf $(BUILD_DIR)/*.stamp $(BUILD_DIR)/*.hash $(BUILD_DIR)/*.odb $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/reports $(LOG_DIR) \
 	  $(BUILD_DIR)/6_final.* $(BUILD_DIR)/5_3_eco_*.spef $(BUILD_DIR)/scan_chains.txt $(VIEW_DIR)
+
+# release 1.2 ECO: the frozen RTL with the patches in eco/ applied, in a copy
+ECO_DIR ?= build/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+eco-rtl:
+	rm -rf $(ECO_DIR)/rtl
+	mkdir -p $(ECO_DIR)/rtl
+	cp $(RTL_FILES) $(ECO_DIR)/rtl/
+	for patch in $(ECO_PATCHES); do patch -p1 -d $(ECO_DIR) --no-backup-if-mismatch < $$patch || exit 1; done
+
+# no key SRAM clock edge while scan_en is high; the frozen RTL must fail it
+eco-scan-clock: eco-rtl
+	scripts/eco_scan_clock.sh $(ECO_DIR)/rtl $(ECO_DIR)/scan_clock
+
+eco-scan-clock-bad:
+	! scripts/eco_scan_clock.sh rtl $(ECO_DIR)/scan_clock_bad
+
+.PHONY: eco-rtl eco-scan-clock eco-scan-clock-bad

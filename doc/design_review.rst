@@ -162,4 +162,57 @@ frozen RTL, gave these results:
    * - R10
      - The sign-off IR run with the bump feed points gave 2.27% on VDD and
        2.98% on VSS. The VSS peak lies at the east end of the key SRAM row.
-     - open, listed in the pending list
+       With each SRAM counted once and the bump array offset to put bumps
+       of both nets over that row's east end, release 1.1 (run r15) gave
+       2.18% on VDD and 2.06% on VSS.
+     - met in release 1.1 (run r15)
+
+Release 1.2 review
+==================
+
+The plan for release 1.2, which gates the twelve key SRAM clock ports as an
+ECO on release 1.1, was reviewed in the same way. Rows D1 to D3 are its
+faults, each fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 15 15
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - D1
+     - A gate fed from the leaf that drove the SRAM pin moves the SRAM clock
+       later by the gate delay, so hold at the SRAM inputs at FF falls by
+       that delay on about 470 pins, inside a frozen placement.
+     - high
+     - Each gate is fed one stage above that leaf, so the SRAM pin arrival
+       stays within a few picoseconds of release 1.1. The enable paths are
+       budgeted against the earlier gate clock at SS.
+     - ECO sign-off timing at SS and FF in both modes, with SRAM pin
+       arrivals before and after
+     - open: the ECO stage has not been written or run
+   * - D2
+     - With the gate's test enable tied low, a shift edge that leaves a 1
+       on ``n_valid`` clocks all five key word SRAMs.
+     - low
+     - Each functional enable is ANDed with the inverse of ``scan_en`` in
+       the wrapper.
+     - scan shift simulation counting key SRAM clock edges while
+       ``scan_en`` is high, and the four-state reset run
+     - RTL only: ``make eco-scan-clock`` counts no edge in 1,000 shift
+       cycles on the patched RTL and 6,000 on each port kind of the frozen
+       RTL, which must fail. Not yet run on the ECO netlist, and the
+       four-state run has not been run on the patched RTL.
+   * - D3
+     - Hold buffers near the key SRAM pins, or a resize that changes a
+       footprint, move start cells, and the frozen placement fails.
+     - low
+     - Every start cell is fixed before ECO placement, repair inserts
+       buffers and resizes within a footprint only, and new cells are
+       listed under ``except`` by name prefix.
+     - sign-off's ``frozen`` check in the ECO's configuration
+     - open: the ECO configuration has no ``[frozen]`` table yet

@@ -48,6 +48,13 @@ check equiv_rtl_bad fails env EQUIV_DIR=build/ci/equiv_rtl_bad scripts/equiv_rtl
 # four-state reset simulation
 check xcheck scripts/xcheck.sh build/ci/xcheck
 
+# release 1.2 ECO on the patched RTL: the locked bench, and key SRAM clocks in scan shift
+check eco_rtl make -s eco-rtl
+check eco_bench signoff run signoff/fkh_eco.toml -j "$NUM_THREADS" --only lock,design,bench --out build/signoff/ci_eco
+check eco_scan_clock make -s eco-scan-clock
+check eco_scan_clock_bad make -s eco-scan-clock-bad
+check eco_xcheck scripts/xcheck.sh build/ci/eco_xcheck build/eco/rtl
+
 # flow through global placement, early sign-off and the floorplan and scan targets
 export BUILD_DIR=build/ci/flow
 export LIB_DIR=$BUILD_DIR/lib

@@ -74,7 +74,10 @@ Open:
 - The worst data slew at SS is 318.0 ps against 320 in r15 (261.2 ps in r13). It passes; its cause has not been looked for.
 - Lint still needs `-Wno-MULTIDRIVEN` for `u_reorder.work` and `u_reorder.slot_bank`, packed vectors written per slot from eight group-clock processes.
 - Two mutants are set aside by sign-off's rule and caught by no test: the readback-select term in `fkh_config` and the scan-enable term of the key SRAM write. Both show only while `scan_en` is high, and a reset must follow scan use, so no port test can show them (the `reset` run now applies that sequence).
-- The key SRAMs are clocked from the ungated root, which the abstract SRAM view charges at about 5.9 mW each in idle. The standard-cell idle ratio does not count it. Gating them is release 1.2's work, not started.
+- The key SRAMs are clocked from the ungated root, which the abstract SRAM view charges at about 5.9 mW each in idle. The standard-cell idle ratio does not count it. Gating them is release 1.2's work, begun on the RTL only:
+  - `eco/key_sram_clock_gates.patch` gives each key SRAM port a clock gate on its access enable, which already carries the inverse of `scan_en`. `make eco-rtl` applies it to a copy of the frozen RTL in `build/eco/rtl`.
+  - On that copy, sign-off's bench (`signoff/fkh_eco.toml`, `--only lock,design,bench`) passes all ten runs with the same figures as release 1.1 (975, 250 and 11 cycles). `make eco-scan-clock` counts no key SRAM clock edge in 1,000 shift cycles with traffic offered, and fails on the frozen RTL (6,000 edges on each port kind). The four-state reset run passes on the patched RTL. All three run in CI.
+  - Not done: the ECO stage on release 1.1's routed database (gates fed one stage above the old leaf, start cells fixed, buffer-only repair, incremental route, fill, extraction, stream), its `[frozen]` table, the equivalence of the ECO netlist, the idle power target, the scan clock count on the ECO netlist, and the documents of release 1.2. Review rows D1 to D3 in `doc/design_review.rst` give each one's state.
 
 ## Tools
 
@@ -88,7 +91,7 @@ It takes about ten minutes at four threads. `.ci/run` installs what is missing a
 
 ## Make targets
 
-`make synth`, `floorplan`, `scan`, `place`, `repair`, `detail`, `cts`, `cts-repair`, `grt`, `route`, `eco`, `eco-vt`, `fill`, `final`, `gds` (each restarts from the stage whose inputs changed), the hand-off views `views` (`gds-view`, `lef`, `liberty-ss`, `liberty-ff`, `netlist`, `spef-ss`, `spef-ff`, `sdc-func`, `sdc-shift`, each read back in the tool that consumes it), `power-reports`, `ir-maps` and `pin-map`, the views' bad-input checks `views-bad` and `liberty-budget-bad`, `signoff` (the whole sign-off run and the own checks on the final database), and `ci`, `early`, `check-floorplan`, `check-floorplan-bad`, `scan-shift` and `model`. `BUILD_DIR` (default `build/fkh`, which sign-off reads) and `NUM_THREADS` (default 4) are set on the command line, and `ROUTE_LOCK` names a lock file that keeps detailed routes one at a time on a shared machine. A pass from an empty build folder to the sign-off verdict took 3 h 21 min on 12 threads in run r13, 3 h 46 min in run r14 (9 minutes of it waiting for the route lock) and 3 h 8 min in run r15 (to the last own check), with about 30 GB in detailed routing. A delay-cell route in the flavour stage adds about 50 minutes where it runs.
+`make synth`, `floorplan`, `scan`, `place`, `repair`, `detail`, `cts`, `cts-repair`, `grt`, `route`, `eco`, `eco-vt`, `fill`, `final`, `gds` (each restarts from the stage whose inputs changed), the hand-off views `views` (`gds-view`, `lef`, `liberty-ss`, `liberty-ff`, `netlist`, `spef-ss`, `spef-ff`, `sdc-func`, `sdc-shift`, each read back in the tool that consumes it), `power-reports`, `ir-maps` and `pin-map`, the views' bad-input checks `views-bad` and `liberty-budget-bad`, `signoff` (the whole sign-off run and the own checks on the final database), and `ci`, `early`, `check-floorplan`, `check-floorplan-bad`, `scan-shift` and `model`. The release 1.2 ECO so far has `eco-rtl`, `eco-scan-clock` and `eco-scan-clock-bad`. `BUILD_DIR` (default `build/fkh`, which sign-off reads) and `NUM_THREADS` (default 4) are set on the command line, and `ROUTE_LOCK` names a lock file that keeps detailed routes one at a time on a shared machine. A pass from an empty build folder to the sign-off verdict took 3 h 21 min on 12 threads in run r13, 3 h 46 min in run r14 (9 minutes of it waiting for the route lock) and 3 h 8 min in run r15 (to the last own check), with about 30 GB in detailed routing. A delay-cell route in the flavour stage adds about 50 minutes where it runs.
 
 ## Layout of the repository
 
@@ -98,6 +101,7 @@ It takes about ten minutes at four threads. `.ci/run` installs what is missing a
 | `models/` | simulation models of the SRAMs and the ICG cell |
 | `tb/` | testbench, reference model, four-state, scan shift and power-dump benches |
 | `model/` | Murphi models of the bank ordering protocol |
+| `eco/` | patches of the release 1.2 ECO to the frozen RTL, and its design description |
 | `doc/` | specification, interface, design review and integration notes |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
