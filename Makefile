@@ -233,11 +233,12 @@ KIT_GDS := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+stream_gds = klayout -zz -rd def_file=$(1)/6_final.def -rd gds_file=$(1)/6_final.gds -rd top=fkh \
+  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(abspath $(KIT_LEFS))" \
+  -rd cell_gds="$(KIT_GDS)" -rd empty_cells='fake(ram|regfile)_.*' \
+  -r flow/gds.py > $(1)/logs/6_gds.log 2>&1 || { tail $(1)/logs/6_gds.log; exit 1; }
 $(BUILD_DIR)/6_gds.stamp: $(BUILD_DIR)/6_gds.hash
-	klayout -zz -rd def_file=$(BUILD_DIR)/6_final.def -rd gds_file=$(BUILD_DIR)/6_final.gds -rd top=fkh \
-	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(abspath $(KIT_LEFS))" \
-	  -rd cell_gds="$(KIT_GDS)" -rd empty_cells='fake(ram|regfile)_.*' \
-	  -r flow/gds.py > $(LOG_DIR)/6_gds.log 2>&1 || { tail $(LOG_DIR)/6_gds.log; exit 1; }
+	$(call stream_gds,$(BUILD_DIR))
 	cp $< $@
 
 include flow/handoff.mk
@@ -246,9 +247,19 @@ include flow/handoff.mk
 scan-shift: $(BUILD_DIR)/6_final.stamp
 	scripts/scan_shift.sh $(BUILD_DIR)/6_final.v $(BUILD_DIR)/scan_chains.txt $(BUILD_DIR)/scan_shift
 
-# sign-off of the level: the whole signoff run and the own checks on the final database
-signoff: $(BUILD_DIR)/6_gds.stamp views
+# sign-off of the level: the whole signoff run and the own checks on the final database, for
+# release 1.1 and then for the release 1.2 ECO, whose sign-off runs even if release 1.1's fails
+signoff: $(BUILD_DIR)/6_gds.stamp views eco-views
+	status=0; \
+	scripts/signoff_level.sh $(BUILD_DIR) || status=1; \
+	ECO=1 BASE_DIR=$(BUILD_DIR) scripts/signoff_level.sh $(ECO_DIR) || status=1; \
+	exit $$status
+
+signoff-base: $(BUILD_DIR)/6_gds.stamp views
 	scripts/signoff_level.sh $(BUILD_DIR)
+
+signoff-eco: eco-views
+	ECO=1 BASE_DIR=$(BUILD_DIR) scripts/signoff_level.sh $(ECO_DIR)
 
 # checks
 ci:
@@ -272,6 +283,7 @@ clean-flow:
 # release 1.2 ECO: the frozen RTL with the patches in eco/ applied, in a copy
 ECO_DIR ?= build/eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 
 eco-rtl:
 	rm -rf $(ECO_DIR)/rtl
@@ -286,4 +298,83 @@ eco-scan-clock: eco-rtl
 eco-scan-clock-bad:
 	! scripts/eco_scan_clock.sh rtl $(ECO_DIR)/scan_clock_bad
 
-.PHONY: eco-rtl eco-scan-clock eco-scan-clock-bad
+# The ECO stages on release 1.1's routed database, each redone when the content of its inputs
+# changes, as the flow's are: the gates and their placement (flow/eco_gates.tcl), the route of
+# the touched nets, fill, and the flow's own final stage and stream on the ECO's folder.
+ECO_START := $(BUILD_DIR)/6_final
+ECO_GATES_INPUTS := $(ECO_START).odb $(ECO_START).spef $(FLOW_COMMON) flow/eco_mode.tcl flow/eco_gates.tcl
+ECO_ROUTE_INPUTS := $(ECO_DIR)/5_1_gates.odb flow/settings.tcl flow/common.tcl flow/eco_gates_route.tcl \
+  scripts/eco_route.sh scripts/route_watch.sh
+ECO_FILL_INPUTS := $(ECO_DIR)/5_2_gates.odb flow/settings.tcl flow/common.tcl flow/eco_gates_fill.tcl
+ECO_FINAL_INPUTS := $(ECO_DIR)/5_4_fill.odb $(FLOW_COMMON) flow/final.tcl flow/final_hold.tcl flow/route_image.tcl \
+  flow/eco_gates_report.tcl
+ECO_GDS_INPUTS := $(ECO_DIR)/6_final.def flow/gds.py
+ECO_LOG_DIR := $(ECO_DIR)/logs
+ECO_ROUTE_IMAGE ?= runs/img/eco_route.png
+
+eco_hash = @mkdir -p $(ECO_LOG_DIR); { echo "$(ECO_RTL_FILES)"; sha256sum $(2); } | sha256sum > $@.new; \
+  if [ ! -e $(1) ] || ! cmp -s $@.new $@; then mv $@.new $@; else rm $@.new; fi
+
+$(ECO_DIR)/5_1_gates.hash: $(BUILD_DIR)/6_final.stamp FORCE
+	$(call eco_hash,$(ECO_DIR)/5_1_gates.odb,$(ECO_GATES_INPUTS))
+$(ECO_DIR)/5_2_gates.hash: $(ECO_DIR)/5_1_gates.stamp FORCE
+	$(call eco_hash,$(ECO_DIR)/5_2_gates.odb,$(ECO_ROUTE_INPUTS))
+$(ECO_DIR)/5_4_fill.hash: $(ECO_DIR)/5_2_gates.stamp FORCE
+	$(call eco_hash,$(ECO_DIR)/5_4_fill.odb,$(ECO_FILL_INPUTS))
+$(ECO_DIR)/6_final.hash: $(ECO_DIR)/5_4_fill.stamp FORCE
+	$(call eco_hash,$(ECO_DIR)/6_final.odb,$(ECO_FINAL_INPUTS))
+$(ECO_DIR)/6_gds.hash: $(ECO_DIR)/6_final.stamp FORCE
+	$(call eco_hash,$(ECO_DIR)/6_final.gds,$(ECO_GDS_INPUTS))
+
+$(ECO_DIR)/5_1_gates.stamp: $(ECO_DIR)/5_1_gates.hash
+	BUILD_DIR=$(ECO_DIR) START_DB=$(ECO_START).odb START_SPEF=$(ECO_START).spef \
+	  $(OPENROAD) -log $(ECO_LOG_DIR)/5_1_gates.log flow/eco_gates.tcl
+	cp $< $@
+
+$(ECO_DIR)/5_2_gates.stamp: $(ECO_DIR)/5_2_gates.hash
+	BUILD_DIR=$(ECO_DIR) scripts/eco_route.sh gates $(ECO_LOG_DIR)/5_2_gates_route.log $(ECO_MARKER_LIMIT) \
+	  $(if $(ROUTE_LOCK),flock $(ROUTE_LOCK)) $(OPENROAD) flow/eco_gates_route.tcl
+	cp $< $@
+
+$(ECO_DIR)/5_4_fill.stamp: $(ECO_DIR)/5_4_fill.hash
+	BUILD_DIR=$(ECO_DIR) $(OPENROAD) -log $(ECO_LOG_DIR)/5_4_fill.log flow/eco_gates_fill.tcl
+	cp $< $@
+
+# The flow's final stage, on the ECO's folder; then the SRAM clock pin report of release 1.1
+# and of the ECO at SS and at FF, a corner a session.
+$(ECO_DIR)/6_final.stamp: $(ECO_DIR)/6_final.hash
+	BUILD_DIR=$(ECO_DIR) $(OPENROAD) -log $(ECO_LOG_DIR)/6_final.log flow/final.tcl
+	BUILD_DIR=$(ECO_DIR) $(OPENROAD) -log $(ECO_LOG_DIR)/6_final_hold.log flow/final_hold.tcl
+	@mkdir -p $(dir $(ECO_ROUTE_IMAGE))
+	BUILD_DIR=$(ECO_DIR) ROUTE_IMAGE=$(ECO_ROUTE_IMAGE) QT_QPA_PLATFORM=offscreen openroad -no_init \
+	  -log $(ECO_LOG_DIR)/6_final_image.log flow/route_image.tcl
+	test -s $(ECO_ROUTE_IMAGE)
+	convert $(ECO_ROUTE_IMAGE) -colors 8 $(ECO_ROUTE_IMAGE)
+	for corner in SS FF; do \
+	  for side in before:$(ECO_START) after:$(ECO_DIR)/6_final; do \
+	    BUILD_DIR=$(ECO_DIR) DB=$${side#*:}.odb SPEF=$${side#*:}.spef CORNER=$$corner \
+	      OUT=$(ECO_DIR)/reports/eco_sram_clock_$${side%%:*}_$$corner.txt \
+	      $(OPENROAD) -log $(ECO_LOG_DIR)/eco_sram_clock_$${side%%:*}_$$corner.log flow/eco_gates_report.tcl || exit 1; \
+	  done; \
+	done
+	cp $(BUILD_DIR)/scan_chains.txt $(ECO_DIR)/scan_chains.txt
+	cp $< $@
+
+$(ECO_DIR)/6_gds.stamp: $(ECO_DIR)/6_gds.hash
+	$(call stream_gds,$(ECO_DIR))
+	cp $< $@
+
+# the patched RTL, synthesised by the flow's own synthesis in the ECO's folder, for sign-off's
+# equivalence check of the ECO netlist
+eco-synth: eco-rtl
+	$(MAKE) synth BUILD_DIR=$(ECO_DIR) LIB_DIR=$(LIB_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+eco-gates: $(ECO_DIR)/6_gds.stamp eco-synth
+eco-views: eco-gates
+	$(MAKE) views BUILD_DIR=$(ECO_DIR) LIB_DIR=$(LIB_DIR)
+
+# no key SRAM clock edge while scan_en is high, on the ECO's final netlist
+eco-scan-clock-netlist: $(ECO_DIR)/6_final.stamp
+	scripts/eco_scan_clock.sh $(ECO_DIR)/rtl $(ECO_DIR)/scan_clock_netlist $(ECO_DIR)/6_final.v
+
+.PHONY: eco-rtl eco-scan-clock eco-scan-clock-bad eco-synth eco-gates eco-views eco-scan-clock-netlist signoff-base signoff-eco

@@ -1,6 +1,10 @@
 include = ["signoff/fkh.limits.toml", "signoff/fkh.bumps.toml"]
 design = "eco/design.json"
 
+# Release 1.2: the key SRAM port clock gates as an ECO on release 1.1's routed database
+# (Makefile targets eco-gates and signoff). The design is the frozen RTL with eco/*.patch
+# applied in build/eco/rtl; synth is the flow's synthesis of that RTL.
+
 [files]
 synth = "build/eco/1_synth.v"
 odb = "build/eco/6_final.odb"
@@ -43,3 +47,17 @@ reason = "scan flops are swapped in after floorplan and chained after global pla
 workload = "test=workload"
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
+
+# Release 1.1's final database is the start: ports, pin shapes, pin order, outline and the
+# place of every start cell are kept.
+[frozen]
+start = "build/fkh/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["u_reorder.*.u_write_gate.*", "u_reorder.*.u_read_gate.*", "sram_clock_buffer_*"]
+reason = "the ECO adds a clock gate and a tie cell for each key SRAM port (named as the patched RTL's synthesis names the gates) and removes the six leaf buffers that clocked both ports of a key SRAM and nothing else, whose input nets now feed the gates"
+
+# A read gate that opens one cycle late must fail the bench.
+[[fault]]
+patch = "tests/faults/read_gate_late.patch"
+build = "make eco-rtl"
+fails = "bench"
