@@ -302,7 +302,8 @@ eco-scan-clock-bad:
 # changes, as the flow's are: the gates and their placement (flow/eco_gates.tcl), the route of
 # the touched nets, fill, and the flow's own final stage and stream on the ECO's folder.
 ECO_START := $(BUILD_DIR)/6_final
-ECO_GATES_INPUTS := $(ECO_START).odb $(ECO_START).spef $(FLOW_COMMON) flow/eco_mode.tcl flow/eco_gates.tcl
+ECO_GATES_INPUTS := $(ECO_START).odb $(ECO_START).spef $(FLOW_COMMON) flow/eco_mode.tcl flow/eco_gates.tcl \
+  flow/eco_base_markers.tcl
 ECO_ROUTE_INPUTS := $(ECO_DIR)/5_1_gates.odb flow/settings.tcl flow/common.tcl flow/eco_gates_route.tcl \
   scripts/eco_route.sh scripts/route_watch.sh
 ECO_FILL_INPUTS := $(ECO_DIR)/5_2_gates.odb flow/settings.tcl flow/common.tcl flow/eco_gates_fill.tcl
@@ -326,9 +327,15 @@ $(ECO_DIR)/6_final.hash: $(ECO_DIR)/5_4_fill.stamp FORCE
 $(ECO_DIR)/6_gds.hash: $(ECO_DIR)/6_final.stamp FORCE
 	$(call eco_hash,$(ECO_DIR)/6_final.gds,$(ECO_GDS_INPUTS))
 
+# The router's own markers on the start database are taken in a session beside the edit.
 $(ECO_DIR)/5_1_gates.stamp: $(ECO_DIR)/5_1_gates.hash
+	BUILD_DIR=$(ECO_DIR) START_DB=$(ECO_START).odb $(if $(ROUTE_LOCK),flock $(ROUTE_LOCK)) \
+	  $(OPENROAD) -log $(ECO_LOG_DIR)/5_0_base_markers.log flow/eco_base_markers.tcl > /dev/null & base=$$!; \
 	BUILD_DIR=$(ECO_DIR) START_DB=$(ECO_START).odb START_SPEF=$(ECO_START).spef \
-	  $(OPENROAD) -log $(ECO_LOG_DIR)/5_1_gates.log flow/eco_gates.tcl
+	  $(OPENROAD) -log $(ECO_LOG_DIR)/5_1_gates.log flow/eco_gates.tcl; status=$$?; \
+	wait $$base || status=1; \
+	test -s $(ECO_DIR)/reports/5_0_base_drc.rpt || status=1; \
+	exit $$status
 	cp $< $@
 
 $(ECO_DIR)/5_2_gates.stamp: $(ECO_DIR)/5_2_gates.hash

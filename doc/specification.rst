@@ -338,6 +338,42 @@ branch from the root. Measured at FF on the routed
 database of run r05, the lead is 0.7 to 58.5 ps, and hold at every SRAM data
 pin has 15.5 to 51.7 ps of slack.
 
+Key SRAM port clock gates (release 1.2)
+---------------------------------------
+
+In release 1.1 both clock pins of a key SRAM hang on one leaf buffer of the
+ungated tree, and the SRAM view charges its clock pins in every cycle, about
+5.9 mW a key SRAM while the block is idle. Release 1.2 gives each of the
+twelve key SRAM clock ports (``wclk`` and ``rclk`` of the five key word SRAMs
+and of the slot SRAM) its own clock gate in the SRAM wrapper:
+
+* the write clock is enabled by the port's write strobe (``n_valid`` for the
+  key word SRAMs, ``h2_valid`` for the slot SRAM) and the read clock by
+  ``fetch``, each ANDed with the inverse of ``scan_en``, which are the
+  enables that the wrapper already drives onto ``wen_in`` and ``ren_in``;
+* the gate's test enable is tied low, so no key SRAM is clocked while
+  ``scan_en`` is high, and the SRAM enables stay forced low there as before;
+* the internal reset does not enable these gates, since the key SRAMs need no
+  clear.
+
+Release 1.2 is made as an ECO on release 1.1's routed database; the RTL of
+release 1.1 stays frozen and the change is a patch that the build applies to
+a copy. The leaf buffer that drove a key SRAM's two clock pins, and nothing
+else, is removed, and both gates of that SRAM are fed from its input net, one
+stage above the old leaf. The gate's drive (ICGx3) was chosen from the kit's
+ICG sizes so that each SRAM clock pin keeps its release 1.1 arrival within a
+few picoseconds at SS and at FF. Hold at the SRAM inputs and the SRAM read
+paths then keep their release 1.1 margins.
+
+A gate's own clock pin sees the edge about 65 ps (SS) before the SRAM pin
+did, so the enable paths are budgeted against that earlier edge at SS, with
+the ICG's setup time of about 54 ps. The write strobes come straight from
+registers and have several hundred picoseconds of slack. The read enable
+(``fetch``, decoded from the reorder window's head) misses the gate at SS by
+a few picoseconds on release 1.1's netlist, so the ECO swaps the slowest cell
+on that path to SLVT, which keeps its footprint. The shift constraints time
+the SRAM pins through the gates as before, since ``scan_en`` is free in them.
+
 The port registers sit along the south edge, behind the ingress gate (the
 descriptor inputs), the first result gate (the result outputs) and a few
 ungated leaves. Port budgets count from their mean clock arrival, and every
@@ -359,7 +395,8 @@ are placed.
 
 The synchronizer flops are left out of the chains, and no chain ends on a
 synchronizer stage. While ``scan_en`` is high every clock gate is open and
-every SRAM is disabled by its wrapper. Scan use leaves the registers in an arbitrary
+every SRAM is disabled by its wrapper, except that from release 1.2 the key
+SRAM port gates are closed, so that no key SRAM is clocked in shift. Scan use leaves the registers in an arbitrary
 state, so functional operation must start with a reset after it.
 
 In scan shift, ``scan_en`` is free and the scan pins are constrained at 50%

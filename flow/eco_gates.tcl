@@ -252,6 +252,10 @@ foreach net [$block getNets] {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   lappend rerouted $name
 }
+
+# Only these nets are routed again. A trial that also took the wires off the data nets of every
+# cell within 4 um of a new cell (2,268 nets, on run r15's database) left 1,776 router markers
+# after the first pass against 245, and 277 after the second.
 global_route -end_incremental -congestion_report_file $report_dir/${stage}_congestion.rpt
 protect_clock_network 0
 

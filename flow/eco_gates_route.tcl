@@ -2,6 +2,14 @@
 # The first step destroyed the wires of every net whose pins changed; the rest of release 1.1's
 # routing stays as it was. Pins that a try of this step named as lacking access (DRT-1231,
 # scripts/eco_route.sh) have their nets' wires destroyed as well, and the route runs again.
+#
+# Release 1.1's final database, read back without its fill, already shows the router 216
+# markers (63 metal spacing on M1 and 153 on M2, between clock nets near clock gate outputs and
+# the supply rails), on nets that the ECO leaves alone; run r15's GDS passed sign-off's DRC deck
+# with them. The router cannot clear them, and each of its passes walks the whole die in about
+# 13 minutes, so the route stops after a fixed number of passes. The markers left must all be
+# among those that the router reports on the start database (flow/eco_base_markers.tcl), and
+# none may touch a net or cell that the ECO changed.
 source flow/common.tcl
 read_db $build_dir/5_1_gates.odb
 set block [ord::get_db_block]
@@ -20,16 +28,38 @@ if {[file exists $access_file]} {
 }
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-detailed_route -output_drc $report_dir/5_2_gates_drc.rpt -droute_end_iter 12 -verbose 1
+set eco_route_passes 4
+detailed_route -output_drc $report_dir/5_2_gates_drc.rpt -droute_end_iter [expr {$eco_route_passes - 1}] -verbose 1
 
-set violations 0
-set file [open $report_dir/5_2_gates_drc.rpt]
-foreach line [split [read $file] "\n"] {
-  if {[string match "violation type:*" [string trim $line]]} { incr violations }
+# markers as (type, layer, sources, box); the start database's own are allowed
+proc read_markers {path} {
+  set markers {}
+  set file [open $path]
+  set type ""
+  set sources ""
+  foreach line [split [read $file] "\n"] {
+    set line [string trim $line]
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      set sources ""
+    } elseif {[regexp {^srcs: (.*)$} $line -> sources]} {
+    } elseif {[regexp {^bbox = (.*) on Layer (\S+)$} $line -> box layer]} {
+      lappend markers [list $type $layer [lsort $sources] $box]
+    }
+  }
+  close $file
+  return $markers
 }
-close $file
+set base [dict create]
+foreach marker [read_markers $report_dir/5_0_base_drc.rpt] { dict set base $marker 1 }
+set left [read_markers $report_dir/5_2_gates_drc.rpt]
+set new {}
+foreach marker $left { if {![dict exists $base $marker]} { lappend new $marker } }
 set report [open $report_dir/5_2_gates_summary.txt w]
-puts $report "router_violations  $violations"
+puts $report "router_passes          $eco_route_passes"
+puts $report "start_markers          [dict size $base]"
+puts $report "markers_left           [llength $left]"
+puts $report "markers_not_at_start   [llength $new]"
+foreach marker $new { puts $report "  $marker" }
 close $report
-if {$violations} { error "eco: $violations router markers left" }
+if {[llength $new]} { error "eco: [llength $new] router markers that the start database does not have" }
 write_db $build_dir/5_2_gates.odb

@@ -49,12 +49,14 @@ from_ns = "power_start_ns"
 to_ns = "power_end_ns"
 
 # Release 1.1's final database is the start: ports, pin shapes, pin order, outline and the
-# place of every start cell are kept.
+# place of every start cell are kept. Added cells (the gates, their tie cells and any repair
+# buffer) change none of these, and sign-off fails an except entry that matches no change
+# (trial on the ECO's placed database), so only the removed leaf buffers are listed.
 [frozen]
 start = "build/fkh/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["u_reorder.*.u_write_gate.*", "u_reorder.*.u_read_gate.*", "sram_clock_buffer_*"]
-reason = "the ECO adds a clock gate and a tie cell for each key SRAM port (named as the patched RTL's synthesis names the gates) and removes the six leaf buffers that clocked both ports of a key SRAM and nothing else, whose input nets now feed the gates"
+except = ["sram_clock_buffer_*"]
+reason = "the six leaf buffers that clocked both ports of a key SRAM, and nothing else, are removed; their input nets now feed the new port clock gates"
 
 # A read gate that opens one cycle late must fail the bench.
 [[fault]]
