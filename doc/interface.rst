@@ -25,6 +25,12 @@ decides between two possible orders.
 ``NUM_BANKS`` is a parameter of the package. It is 6 in this build, and
 6 to 8 are allowed. Every other size in this document is fixed.
 
+Release 1.2 gates the clocks of the six key SRAMs inside the slice. It
+changes no port, pin, protocol, latency or rate in this document, and the
+testbench of release 1.0 runs on it unchanged. What it changes for the chip
+(power while idle, the SRAMs' state in scan shift, the timing views) is in
+the integration notes, section "Release 1.2".
+
 
 Ports
 =====

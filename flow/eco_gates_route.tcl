@@ -6,10 +6,12 @@
 # Release 1.1's final database, read back without its fill, already shows the router 216
 # markers (63 metal spacing on M1 and 153 on M2, between clock nets near clock gate outputs and
 # the supply rails), on nets that the ECO leaves alone; run r15's GDS passed sign-off's DRC deck
-# with them. The router cannot clear them, and each of its passes walks the whole die in about
-# 13 minutes, so the route stops after a fixed number of passes. The markers left must all be
-# among those that the router reports on the start database (flow/eco_base_markers.tcl), and
-# none may touch a net or cell that the ECO changed.
+# with them. Each router pass walks the whole die in about 13 minutes. On run r15's database
+# the passes left 245, 230, 226 and 1 markers: the fourth cleared those of the start as well,
+# and stopped one short, on a clock net beside a rail. So the route runs until no marker is
+# left, as the flow's routes do, or at most 12 passes; any marker left must be among those that
+# the router reports on the start database (flow/eco_base_markers.tcl). The database is written
+# either way, for a look at what is left.
 source flow/common.tcl
 read_db $build_dir/5_1_gates.odb
 set block [ord::get_db_block]
@@ -28,7 +30,7 @@ if {[file exists $access_file]} {
 }
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set eco_route_passes 4
+set eco_route_passes 12
 detailed_route -output_drc $report_dir/5_2_gates_drc.rpt -droute_end_iter [expr {$eco_route_passes - 1}] -verbose 1
 
 # markers as (type, layer, sources, box); the start database's own are allowed
@@ -55,11 +57,11 @@ set left [read_markers $report_dir/5_2_gates_drc.rpt]
 set new {}
 foreach marker $left { if {![dict exists $base $marker]} { lappend new $marker } }
 set report [open $report_dir/5_2_gates_summary.txt w]
-puts $report "router_passes          $eco_route_passes"
+puts $report "router_pass_limit      $eco_route_passes"
 puts $report "start_markers          [dict size $base]"
 puts $report "markers_left           [llength $left]"
 puts $report "markers_not_at_start   [llength $new]"
 foreach marker $new { puts $report "  $marker" }
 close $report
-if {[llength $new]} { error "eco: [llength $new] router markers that the start database does not have" }
 write_db $build_dir/5_2_gates.odb
+if {[llength $new]} { error "eco: [llength $new] router markers that the start database does not have" }

@@ -55,6 +55,7 @@ check eco_scan_clock make -s eco-scan-clock
 check eco_scan_clock_bad make -s eco-scan-clock-bad
 check eco_xcheck scripts/xcheck.sh build/ci/eco_xcheck build/eco/rtl
 check eco_config signoff validate signoff/fkh_eco.toml
+check eco_faults signoff run signoff/fkh_eco.toml -j "$NUM_THREADS" --only faults --out build/signoff/ci_eco_faults
 check key_sram_idle_bad fails python3 scripts/key_sram_idle.py tests/cases/key_sram_idle_bad.csv
 
 # flow through global placement, early sign-off and the floorplan and scan targets
