@@ -194,7 +194,13 @@ faults, each fixed in the plan.
        budgeted against the earlier gate clock at SS.
      - ECO sign-off timing at SS and FF in both modes, with SRAM pin
        arrivals before and after
-     - open: the ECO stage has not been written or run
+     - met in trial t17 on release 1.1's database (not yet in a release
+       run): each gate hangs on the removed leaf buffer's input net. At FF
+       every key SRAM clock pin is within 1.5 ps of release 1.1, at SS
+       5.1 to 8.2 ps later. Hold at the key SRAM inputs at FF is 7.6 ps and
+       more (8.9 before). Read-enable setup at SS is 41.7 ps and more after
+       one SLVT swap; write enables 356.6 ps and more. Sign-off setup and
+       hold pass in both modes at every corner (``runs/t17_eco_trial.rst``).
    * - D2
      - With the gate's test enable tied low, a shift edge that leaves a 1
        on ``n_valid`` clocks all five key word SRAMs.
@@ -203,10 +209,11 @@ faults, each fixed in the plan.
        the wrapper.
      - scan shift simulation counting key SRAM clock edges while
        ``scan_en`` is high, and the four-state reset run
-     - RTL only: ``make eco-scan-clock`` counts no edge in 1,000 shift
-       cycles on the patched RTL and 6,000 on each port kind of the frozen
-       RTL, which must fail. Not yet run on the ECO netlist, and the
-       four-state run has not been run on the patched RTL.
+     - met on the patched RTL (``make eco-scan-clock``, in CI) and on the
+       ECO netlist of trial t17 (own check ``scan_clock_netlist``): no key
+       SRAM clock edge in 1,000 shift cycles. The count fails on the frozen
+       RTL and on release 1.1's netlist, 6,000 edges on each port kind. The
+       four-state reset run passes on the patched RTL (CI) and in t17.
    * - D3
      - Hold buffers near the key SRAM pins, or a resize that changes a
        footprint, move start cells, and the frozen placement fails.
@@ -215,4 +222,8 @@ faults, each fixed in the plan.
        buffers and resizes within a footprint only, and new cells are
        listed under ``except`` by name prefix.
      - sign-off's ``frozen`` check in the ECO's configuration
-     - open: the ECO configuration has no ``[frozen]`` table yet
+     - met in trial t17: ``frozen`` passes with ports, pins, pin order,
+       outline and placement kept; 24 cells added, 6 removed (the leaf
+       buffers, listed), 1 resized (an SLVT swap), 0 moved. Added cells are
+       no change to the kept items, and sign-off fails an ``except`` entry
+       that matches no change, so the gates and tie cells are not listed.

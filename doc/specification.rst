@@ -363,15 +363,18 @@ else, is removed, and both gates of that SRAM are fed from its input net, one
 stage above the old leaf. The gate's drive (ICGx3) was chosen from the kit's
 ICG sizes so that each SRAM clock pin keeps its release 1.1 arrival within a
 few picoseconds at SS and at FF. Hold at the SRAM inputs and the SRAM read
-paths then keep their release 1.1 margins.
+paths then keep their release 1.1 margins within a few picoseconds.
 
-A gate's own clock pin sees the edge about 65 ps (SS) before the SRAM pin
-did, so the enable paths are budgeted against that earlier edge at SS, with
-the ICG's setup time of about 54 ps. The write strobes come straight from
-registers and have several hundred picoseconds of slack. The read enable
-(``fetch``, decoded from the reorder window's head) misses the gate at SS by
-a few picoseconds on release 1.1's netlist, so the ECO swaps the slowest cell
-on that path to SLVT, which keeps its footprint. The shift constraints time
+A gate's own clock pin sees the edge 67 to 69 ps (SS, trial t17) before the
+SRAM pin does, so the enable paths are budgeted against that earlier edge at
+SS, with the ICG's setup time of about 54 ps. The write strobes come straight
+from registers and keep more than 350 ps of slack. The read enable
+(``fetch``, decoded from the reorder window's head) missed the gate at SS by
+1.7 ps on release 1.1's netlist, so the ECO swaps the slowest cell on the
+worst such path to SLVT, which keeps its footprint; the read enables then
+have 41.7 to 69.7 ps of slack at SS after routing. At FF each key SRAM clock
+pin stays within 1.5 ps of its release 1.1 arrival; at SS it is 5 to 8 ps
+later, from the new gate nets' wires. The shift constraints time
 the SRAM pins through the gates as before, since ``scan_en`` is free in them.
 
 The port registers sit along the south edge, behind the ingress gate (the
@@ -909,7 +912,9 @@ testbench runs:
      - at most 15% of full load
 
 No SRAM is enabled during the idle run, and at least 92% of the flops are
-behind clock gates. LVT is the base flavor for flops and the clock tree. SLVT
+behind clock gates. From release 1.2 no key SRAM is clocked during the idle
+run either, so the six key SRAM views draw only their leakage there
+(0.77 mW in all, against 36.3 mW in release 1.1). LVT is the base flavor for flops and the clock tree. SLVT
 is used only where a path needs it, on at most 35% of the cells, and leakage
 recovery follows timing closure. After the ECO, the driver of a pin whose
 hold the final route left short of 6 ps at FF may take the next slower flavor

@@ -238,3 +238,13 @@ constraints. A dash means that the stage was not reached.
      - 0
      - 9,405.3 cells, 9,831 macros, 50.5%
      - r15_release.rst
+   * - t17
+     - f5df8ff (on r15's build)
+     - release 1.2 ECO trial on release 1.1's database: ``make eco-gates``, ``make signoff-eco`` (SIGNOFF PASS of ``fkh_eco`` with ``--record``, 30 checks passed)
+     - +14.9 (sign-off, SS)
+     - 0
+     - func +5.7 (FF), shift +5.7 (FF)
+     - \-
+     - 0
+     - 9,408.3 cells, 9,831 macros, 50.5%
+     - t17_eco_trial.rst

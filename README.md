@@ -8,6 +8,25 @@ Routed design of run r15, the release run of commit 5b4d55a: three mirrored bank
 
 ## Status
 
+**Release 1.2 (issue 17, the key SRAM port clock gates as an ECO) is built and signed off in a trial, not yet in a release run.** Trial t17 ran the ECO stage (`make eco-gates`) on run r15's release 1.1 database at commit f5df8ff, and sign-off of `signoff/fkh_eco.toml` gave SIGNOFF PASS (30 checks passed, with `--record`; without it the only failure was `record`, since `runs/signoff.csv` had no `fkh_eco` row yet). Every own check of the ECO passed. Its record is `runs/t17_eco_trial.rst`. Still to do for release 1.2: the clean, uninterrupted `make signoff` from an empty build folder, which rebuilds release 1.1 and then the ECO and signs off both configurations (about 3 h for release 1.1, 45 min for the ECO and 35 min for the ECO's sign-off and own checks, by r15 and t17), and the tag `release-1.2` on it.
+
+Release 1.2 trial figures (t17, sign-off unless an own check is named), against release 1.1 (r15):
+
+| item | release 1.1 (r15) | release 1.2 trial (t17) |
+|---|---|---|
+| setup func SS / TT / FF | +14.9 / +155.7 / +220.7 ps | +14.9 / +155.8 / +220.4 ps |
+| hold func and shift SS / TT / FF | +10.3 / +11.1 / +6.2 ps | +10.1 / +10.9 / +5.7 ps |
+| setup shift SS / TT / FF | +902.9 / +905.2 / +906.5 ps | +902.9 / +905.3 / +906.5 ps |
+| key SRAM clock pin arrival, FF early / SS late | | within 1.5 ps / 5.1 to 8.2 ps later (`flow/eco_gates_report.tcl`) |
+| gate enable setup at SS | | read 41.7 ps and more, write 356.6 ps and more |
+| power with SRAM views, idle / quarter / full load (own check) | 39.42 / 48.73 / 71.76 mW | 3.77 / 22.00 / 70.90 mW |
+| key SRAMs in idle (own check `key_sram_idle`) | 36.29 mW | 0.77 mW, the views' leakage |
+| standard-cell idle and quarter ratios (own check) | 9.9% and 33.5% | 9.3% and 33.1% of 23.90 mW |
+| static drop VDD / VSS | 2.18% / 2.06% | 1.78% / 1.72% |
+| frozen | | 24 cells added, 6 removed (listed), 1 resized, 0 moved, 205 nets rerouted |
+| bench | 975, 250, 11 cycles | 975, 250, 11 cycles |
+| scan: key SRAM clock edges in 1,000 shift cycles (own check) | 6,000 a port kind | none |
+
 **Release 1.1 is commit 5b4d55a (tag `release-1.1`). Run r15, a clean, uninterrupted `make signoff` of that commit, gave SIGNOFF PASS (28 checks passed), and every own check passed.** Its record is `runs/r15_release.rst`.
 
 Release 1.0 is commit cf0969a (tag `release-1.0`), with the verdict SIGNOFF OPEN on the VSS static drop (run r13, `runs/r13_release.rst`). Release 1.1 changed, from e878b5c to 5b4d55a:
@@ -66,18 +85,23 @@ Closed:
 - Clean uninterrupted `make signoff` runs from empty build folders: r09, r11, r13, r14 and r15, each recorded in runs/signoff.csv in its turn (the file now holds r15's figures).
 - Release 1.1 (tag `release-1.1`, commit 5b4d55a) with run r15: SIGNOFF PASS, every own check passing, hold at FF 6.2 ps in both modes, the worst clock gate CLK slew 48.2 ps at TT. Its record, the power reports, the IR maps and the layout picture come from that run.
 - Release 1.0 (tag `release-1.0`, commit cf0969a) with run r13, a release with the listed VSS miss, not a signed-off release.
-- CI: sign-off's lock, design, bench, mutants and coverage; lint; the RTL equivalence proof and its bad case; the four-state check; the flow through global placement with its checks; `signoff run --early`; the floorplan and scan check; every own check against its bad input.
+- CI: sign-off's lock, design, bench, mutants and coverage; for release 1.2, the bench on the patched RTL, the scan clock count and its bad case, the four-state run, the configuration and the read-gate fault (sign-off's `faults`), and the key SRAM idle check on its bad input; lint; the RTL equivalence proof and its bad case; the four-state check; the flow through global placement with its checks; `signoff run --early`; the floorplan and scan check; every own check against its bad input.
 
 Open:
 - The delay-cell route of the flavour stage (`flow/eco_vt_route.tcl`) has not run to its end: r14 and r15 needed no delay cell, and the trial on r13's database was stopped after its second pass.
 - The flavour stage times func mode only, so a shift-only port hold path under 5 ps would not be mended by it. None occurred in r15 (shift hold at FF 6.2 ps).
-- The worst data slew at SS is 318.0 ps against 320 in r15 (261.2 ps in r13). It passes; its cause has not been looked for.
 - Lint still needs `-Wno-MULTIDRIVEN` for `u_reorder.work` and `u_reorder.slot_bank`, packed vectors written per slot from eight group-clock processes.
 - Two mutants are set aside by sign-off's rule and caught by no test: the readback-select term in `fkh_config` and the scan-enable term of the key SRAM write. Both show only while `scan_en` is high, and a reset must follow scan use, so no port test can show them (the `reset` run now applies that sequence).
-- The key SRAMs are clocked from the ungated root, which the abstract SRAM view charges at about 5.9 mW each in idle. The standard-cell idle ratio does not count it. Gating them is release 1.2's work, begun on the RTL only:
-  - `eco/key_sram_clock_gates.patch` gives each key SRAM port a clock gate on its access enable, which already carries the inverse of `scan_en`. `make eco-rtl` applies it to a copy of the frozen RTL in `build/eco/rtl`.
-  - On that copy, sign-off's bench (`signoff/fkh_eco.toml`, `--only lock,design,bench`) passes all ten runs with the same figures as release 1.1 (975, 250 and 11 cycles). `make eco-scan-clock` counts no key SRAM clock edge in 1,000 shift cycles with traffic offered, and fails on the frozen RTL (6,000 edges on each port kind). The four-state reset run passes on the patched RTL. All three run in CI.
-  - Not done: the ECO stage on release 1.1's routed database (gates fed one stage above the old leaf, start cells fixed, buffer-only repair, incremental route, fill, extraction, stream), its `[frozen]` table, the equivalence of the ECO netlist, the idle power target, the scan clock count on the ECO netlist, and the documents of release 1.2. Review rows D1 to D3 in `doc/design_review.rst` give each one's state.
+- Release 1.2's release run and tag (above). The ECO is in place and signed off in trial t17 only:
+  - `eco/key_sram_clock_gates.patch` gives each key SRAM port a clock gate on its access enable, which already carries the inverse of `scan_en`; `make eco-rtl` applies it to a copy of the frozen RTL in `build/eco/rtl`, and `make eco-synth` synthesizes that copy for sign-off's equivalence check.
+  - `flow/eco_gates.tcl` removes the six leaf buffers that clocked only a key SRAM, feeds the twelve gates (ICGx3, chosen for arrival) from the net above, ties their test enables low, swaps one cell to SLVT for the read enables' setup, locks every start cell and legalizes the new ones. `flow/eco_gates_route.tcl` routes the touched nets until no router marker is left (any marker left must be among the router's own 216 on release 1.1's database, `flow/eco_base_markers.tcl`). Fill, the flow's final stage and the stream follow in `build/eco`.
+  - Release 1.1's final database shows the router 216 markers (metal spacing between clock nets near clock gate outputs and the rails) that its own routes ended without, and that sign-off's DRC deck passed in r15. Their cause was not found. The ECO route's fourth pass clears them.
+  - The gate size was chosen with the new nets read without wire, so at SS the key SRAM clock pins came out 5 to 8 ps later than release 1.1 after routing, not within the 3 ps that the choice saw.
+  - `frozen` lists only the removed leaf buffers under `except`: sign-off fails an entry that matches no change, and added cells change none of the kept items.
+
+Noticed and left:
+- The worst data slew, 318.0 ps at SS against 320 (r15 and t17), is the output of scan flop `u_toeplitz.partial[288]` (SDFHx1), which drives an 80 um wire (21.5 fF) to its one functional load `_84905_` while sitting beside its scan neighbour; the path has 412 ps of setup slack. Found by reading r15's database; nothing was changed.
+- Hold at FF fell from 6.2 to 5.7 ps in the ECO on the descriptor port path that the ECO did not touch, likely from clock wires that the route's fourth pass moved; not checked.
 
 ## Tools
 
@@ -87,18 +111,18 @@ The project needs the machine's `signoff` command (the project's sign-off: only 
 
     scripts/run_checks.sh
 
-It takes about ten minutes at four threads. `.ci/run` installs what is missing and runs it.
+It takes about fifteen minutes at four threads. `.ci/run` installs what is missing and runs it.
 
 ## Make targets
 
-`make synth`, `floorplan`, `scan`, `place`, `repair`, `detail`, `cts`, `cts-repair`, `grt`, `route`, `eco`, `eco-vt`, `fill`, `final`, `gds` (each restarts from the stage whose inputs changed), the hand-off views `views` (`gds-view`, `lef`, `liberty-ss`, `liberty-ff`, `netlist`, `spef-ss`, `spef-ff`, `sdc-func`, `sdc-shift`, each read back in the tool that consumes it), `power-reports`, `ir-maps` and `pin-map`, the views' bad-input checks `views-bad` and `liberty-budget-bad`, `signoff` (the whole sign-off run and the own checks on the final database), and `ci`, `early`, `check-floorplan`, `check-floorplan-bad`, `scan-shift` and `model`. The release 1.2 ECO so far has `eco-rtl`, `eco-scan-clock` and `eco-scan-clock-bad`. `BUILD_DIR` (default `build/fkh`, which sign-off reads) and `NUM_THREADS` (default 4) are set on the command line, and `ROUTE_LOCK` names a lock file that keeps detailed routes one at a time on a shared machine. A pass from an empty build folder to the sign-off verdict took 3 h 21 min on 12 threads in run r13, 3 h 46 min in run r14 (9 minutes of it waiting for the route lock) and 3 h 8 min in run r15 (to the last own check), with about 30 GB in detailed routing. A delay-cell route in the flavour stage adds about 50 minutes where it runs.
+`make synth`, `floorplan`, `scan`, `place`, `repair`, `detail`, `cts`, `cts-repair`, `grt`, `route`, `eco`, `eco-vt`, `fill`, `final`, `gds` (each restarts from the stage whose inputs changed), the hand-off views `views` (`gds-view`, `lef`, `liberty-ss`, `liberty-ff`, `netlist`, `spef-ss`, `spef-ff`, `sdc-func`, `sdc-shift`, each read back in the tool that consumes it), `power-reports`, `ir-maps` and `pin-map`, the views' bad-input checks `views-bad` and `liberty-budget-bad`, `signoff` (the whole sign-off run and the own checks on the final database), and `ci`, `early`, `check-floorplan`, `check-floorplan-bad`, `scan-shift` and `model`. For release 1.2: `eco-rtl`, `eco-synth`, `eco-gates` (the ECO stages in `ECO_DIR`, default `build/eco`, from release 1.1's final database), `eco-views`, `signoff-base` and `signoff-eco` (the two halves of `signoff`, which now signs off release 1.1 and then the ECO), `eco-scan-clock`, `eco-scan-clock-bad` and `eco-scan-clock-netlist`. `BUILD_DIR` (default `build/fkh`, which sign-off reads) and `NUM_THREADS` (default 4) are set on the command line, and `ROUTE_LOCK` names a lock file that keeps detailed routes one at a time on a shared machine. A pass from an empty build folder to the sign-off verdict took 3 h 21 min on 12 threads in run r13, 3 h 46 min in run r14 (9 minutes of it waiting for the route lock) and 3 h 8 min in run r15 (to the last own check), with about 30 GB in detailed routing. A delay-cell route in the flavour stage adds about 50 minutes where it runs.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `models/` | simulation models of the SRAMs and the ICG cell |
+| `models/` | simulation models of the SRAMs and the ICG cells |
 | `tb/` | testbench, reference model, four-state, scan shift and power-dump benches |
 | `model/` | Murphi models of the bank ordering protocol |
 | `eco/` | patches of the release 1.2 ECO to the frozen RTL, and its design description |
@@ -109,3 +133,4 @@ It takes about ten minutes at four threads. `.ci/run` installs what is missing a
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | run table, run records and layout pictures |
 | `tests/cases/` | test inputs written for the project |
+| `tests/faults/` | faults that sign-off plants (the read gate opened a cycle late) |
