@@ -194,13 +194,15 @@ faults, each fixed in the plan.
        budgeted against the earlier gate clock at SS.
      - ECO sign-off timing at SS and FF in both modes, with SRAM pin
        arrivals before and after
-     - met in trial t17 on release 1.1's database (not yet in a release
-       run): each gate hangs on the removed leaf buffer's input net. At FF
+     - met at FF in release run r16 (and before it in trial t17), with a
+       shortfall at SS: each gate hangs on the removed leaf buffer's input
+       net. At FF
        every key SRAM clock pin is within 1.5 ps of release 1.1, at SS
-       5.1 to 8.2 ps later. Hold at the key SRAM inputs at FF is 7.6 ps and
-       more (8.9 before). Read-enable setup at SS is 41.7 ps and more after
+       5.1 to 8.2 ps later, more than the plan's few picoseconds, because the
+       gate size was chosen with the new nets read without wire. Hold at the
+       key SRAM inputs at FF is 7.6 ps and more (8.9 before). Read-enable setup at SS is 41.7 ps and more after
        one SLVT swap; write enables 356.6 ps and more. Sign-off setup and
-       hold pass in both modes at every corner (``runs/t17_eco_trial.rst``).
+       hold pass in both modes at every corner (``runs/r16_release.rst``).
    * - D2
      - With the gate's test enable tied low, a shift edge that leaves a 1
        on ``n_valid`` clocks all five key word SRAMs.
@@ -210,10 +212,11 @@ faults, each fixed in the plan.
      - scan shift simulation counting key SRAM clock edges while
        ``scan_en`` is high, and the four-state reset run
      - met on the patched RTL (``make eco-scan-clock``, in CI) and on the
-       ECO netlist of trial t17 (own check ``scan_clock_netlist``): no key
+       ECO netlist of release run r16 (own check ``scan_clock_netlist``, as in
+       trial t17): no key
        SRAM clock edge in 1,000 shift cycles. The count fails on the frozen
        RTL and on release 1.1's netlist, 6,000 edges on each port kind. The
-       four-state reset run passes on the patched RTL (CI) and in t17.
+       four-state reset run passes on the patched RTL (CI) and in r16.
    * - D3
      - Hold buffers near the key SRAM pins, or a resize that changes a
        footprint, move start cells, and the frozen placement fails.
@@ -222,7 +225,7 @@ faults, each fixed in the plan.
        buffers and resizes within a footprint only, and new cells are
        listed under ``except`` by name prefix.
      - sign-off's ``frozen`` check in the ECO's configuration
-     - met in trial t17: ``frozen`` passes with ports, pins, pin order,
+     - met in release run r16 (as in trial t17): ``frozen`` passes with ports, pins, pin order,
        outline and placement kept; 24 cells added, 6 removed (the leaf
        buffers, listed), 1 resized (an SLVT swap), 0 moved. Added cells are
        no change to the kept items, and sign-off fails an ``except`` entry

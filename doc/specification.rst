@@ -365,7 +365,7 @@ ICG sizes so that each SRAM clock pin keeps its release 1.1 arrival within a
 few picoseconds at SS and at FF. Hold at the SRAM inputs and the SRAM read
 paths then keep their release 1.1 margins within a few picoseconds.
 
-A gate's own clock pin sees the edge 67 to 69 ps (SS, trial t17) before the
+A gate's own clock pin sees the edge 67 to 69 ps (SS, release run r16) before the
 SRAM pin does, so the enable paths are budgeted against that earlier edge at
 SS, with the ICG's setup time of about 54 ps. The write strobes come straight
 from registers and keep more than 350 ps of slack. The read enable

@@ -248,3 +248,13 @@ constraints. A dash means that the stage was not reached.
      - 0
      - 9,408.3 cells, 9,831 macros, 50.5%
      - t17_eco_trial.rst
+   * - r16
+     - 0e0c094
+     - clean clone, uninterrupted ``make signoff``: release 1.1 rebuilt (SIGNOFF PASS of ``fkh``, 28 checks passed, figures equal to r15's), then the release 1.2 ECO (SIGNOFF PASS of ``fkh_eco``, 30 checks passed); release 1.2
+     - +14.9 (sign-off, SS, both levels)
+     - 0
+     - func +6.2 and +5.7 (FF), shift +6.2 and +5.7 (FF)
+     - 0
+     - 0 after every route
+     - 9,405.3 and 9,408.3 cells, 9,831 macros, 50.5%
+     - r16_release.rst

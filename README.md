@@ -2,17 +2,17 @@
 
 Titmouse-FKH is the flow-key extraction and hash slice of a stateful firewall ASIC. It takes one 640-bit header descriptor per cycle from the extension-chain walker, gathers the layer-4 fields, orders the two endpoints into a direction-free 320-bit key, hashes the key with a 352-bit Toeplitz secret, looks the flow up in six 256x128 bucket banks and returns key, hash, hit and connection handle in descriptor order on a 448-bit result link. It is hardened in ASAP7 as one flat block at 909 ps (1.1 GHz), with six bank SRAMs and six 64x64 key SRAMs.
 
-![routed design, run r15](runs/img/r15_route_small.png)
+![routed design of release 1.2, run r16](runs/img/r16_eco_route_small.png)
 
-Routed design of run r15, the release run of commit 5b4d55a: three mirrored bank pairs along the north edge, the key SRAMs in the south-east, the pins of both links on the south edge.
+Routed design of release 1.2, from run r16 of commit 0e0c094: three mirrored bank pairs along the north edge, the key SRAMs in the south-east, the pins of both links on the south edge.
 
 ## Status
 
-**Release 1.2 (issue 17, the key SRAM port clock gates as an ECO) is built and signed off in a trial, not yet in a release run.** Trial t17 ran the ECO stage (`make eco-gates`) on run r15's release 1.1 database at commit f5df8ff, and sign-off of `signoff/fkh_eco.toml` gave SIGNOFF PASS (30 checks passed, with `--record`; without it the only failure was `record`, since `runs/signoff.csv` had no `fkh_eco` row yet). Every own check of the ECO passed. Its record is `runs/t17_eco_trial.rst`. Still to do for release 1.2: the clean, uninterrupted `make signoff` from an empty build folder, which rebuilds release 1.1 and then the ECO and signs off both configurations (about 3 h for release 1.1, 45 min for the ECO and 35 min for the ECO's sign-off and own checks, by r15 and t17), and the tag `release-1.2` on it.
+**Release 1.2 is commit 0e0c094 (tag `release-1.2`). Run r16, a clean, uninterrupted `make signoff` of that commit from an empty build folder, rebuilt release 1.1, ran the key SRAM clock gate ECO on its routed database, and gave SIGNOFF PASS in both configurations: `fkh` (release 1.1, 28 checks passed) and `fkh_eco` (release 1.2, 30 checks passed). Every own check of both passed.** Its record is `runs/r16_release.rst`; `runs/signoff.csv` holds its figures under both names. Issue 17 (release 1.2) is closed by it. The hand-off views of release 1.2 are those that `make eco-views` writes from the ECO's database.
 
-Release 1.2 trial figures (t17, sign-off unless an own check is named), against release 1.1 (r15):
+Release 1.2 figures (r16, sign-off unless an own check is named), against release 1.1 as r16 rebuilt it (every release 1.1 figure of r16 equals run r15's):
 
-| item | release 1.1 (r15) | release 1.2 trial (t17) |
+| item | release 1.1 (r16, as r15) | release 1.2 (r16) |
 |---|---|---|
 | setup func SS / TT / FF | +14.9 / +155.7 / +220.7 ps | +14.9 / +155.8 / +220.4 ps |
 | hold func and shift SS / TT / FF | +10.3 / +11.1 / +6.2 ps | +10.1 / +10.9 / +5.7 ps |
@@ -21,11 +21,14 @@ Release 1.2 trial figures (t17, sign-off unless an own check is named), against 
 | gate enable setup at SS | | read 41.7 ps and more, write 356.6 ps and more |
 | power with SRAM views, idle / quarter / full load (own check) | 39.42 / 48.73 / 71.76 mW | 3.77 / 22.00 / 70.90 mW |
 | key SRAMs in idle (own check `key_sram_idle`) | 36.29 mW | 0.77 mW, the views' leakage |
-| standard-cell idle and quarter ratios (own check) | 9.9% and 33.5% | 9.3% and 33.1% of 23.90 mW |
+| standard-cell idle and quarter ratios (own check) | 9.9% and 33.5% of 23.90 mW | 9.3% and 33.1% of 23.90 mW |
 | static drop VDD / VSS | 2.18% / 2.06% | 1.78% / 1.72% |
 | frozen | | 24 cells added, 6 removed (listed), 1 resized, 0 moved, 205 nets rerouted |
+| router markers | 0 after each route | 0 after the ECO route's sixth pass |
 | bench | 975, 250, 11 cycles | 975, 250, 11 cycles |
 | scan: key SRAM clock edges in 1,000 shift cycles (own check) | 6,000 a port kind | none |
+
+Trial t17 (`runs/t17_eco_trial.rst`, commit f5df8ff on r15's build folder) had given the same release 1.2 figures before the release run.
 
 **Release 1.1 is commit 5b4d55a (tag `release-1.1`). Run r15, a clean, uninterrupted `make signoff` of that commit, gave SIGNOFF PASS (28 checks passed), and every own check passed.** Its record is `runs/r15_release.rst`.
 
@@ -37,7 +40,7 @@ Release 1.0 is commit cf0969a (tag `release-1.0`), with the verdict SIGNOFF OPEN
 
 The RTL is frozen at commit a325570, and commit 27fb1b5 changed it once after the freeze, cycle-exact and proved so, because sign-off's `rtl` check could not read its register arrays. The outline is frozen at a core of 247.536 x 155.52 um (die 251.856 x 159.84 um, 40,256.7 um2).
 
-Figures below come from run r15 (commit 5b4d55a, release 1.1, SIGNOFF PASS). Release 1.0's figures are in `runs/r13_release.rst`.
+Figures below come from run r15 (commit 5b4d55a, release 1.1, SIGNOFF PASS). Run r16 (commit 0e0c094) rebuilt release 1.1 from an empty build folder at the same thread count and gave the same figure in each row that it was compared in: sign-off's setup, hold, skew, slew, IR, power and area, its 18 recorded figures (the `fkh` rows of `runs/signoff.csv` did not change), and the own power, cell share and clock gate slew checks. Release 1.0's figures are in `runs/r13_release.rst`.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
@@ -82,26 +85,27 @@ Closed:
 - The testbench with its sequential reference model. All ten runs pass in sign-off, on the RTL, the synthesized and the routed netlist.
 - The make-driven flow from synthesis to GDS with content-hash restarts: scan swap and stitch, the `scan_en` tree, the clock tree with the SRAM lead and the port register balance, repair at SS and FF in both modes after the tree and at global route, detailed route, the ECO in two rounds on extracted wires, the hold stage by threshold flavour, fill, extraction, the stream, and the hand-off views with their read-back checks.
 - Issue classes closed in sign-off: the `rtl` check, shift-mode hold from `scan_en`, data slew (r08), port skew (r09), setup, hold and clock slew (r11, r12, r13 and r15 from clean checkouts), and the static IR drop on both rails (r14, r15).
-- Clean uninterrupted `make signoff` runs from empty build folders: r09, r11, r13, r14 and r15, each recorded in runs/signoff.csv in its turn (the file now holds r15's figures).
-- Release 1.1 (tag `release-1.1`, commit 5b4d55a) with run r15: SIGNOFF PASS, every own check passing, hold at FF 6.2 ps in both modes, the worst clock gate CLK slew 48.2 ps at TT. Its record, the power reports, the IR maps and the layout picture come from that run.
+- Clean uninterrupted `make signoff` runs from empty build folders: r09, r11, r13, r14, r15 and r16, each recorded in runs/signoff.csv in its turn (the file now holds r16's figures, under `fkh` and `fkh_eco`).
+- Release 1.2 (tag `release-1.2`, commit 0e0c094) with run r16: SIGNOFF PASS of `fkh` and of `fkh_eco`, and every own check of both passing. The ECO:
+  - `eco/key_sram_clock_gates.patch` gives each key SRAM port a clock gate on its access enable, which already carries the inverse of `scan_en`; `make eco-rtl` applies it to a copy of the frozen RTL in `build/eco/rtl`, and `make eco-synth` synthesizes that copy for sign-off's equivalence check.
+  - `flow/eco_gates.tcl` removes the six leaf buffers that clocked only a key SRAM, feeds the twelve gates (ICGx3, chosen for arrival) from the net above, ties their test enables low, swaps one cell to SLVT for the read enables' setup, locks every start cell and legalizes the new ones. `flow/eco_gates_route.tcl` routes the touched nets until no router marker is left (any marker left must be among the router's own 216 on release 1.1's database, `flow/eco_base_markers.tcl`). Fill, the flow's final stage and the stream follow in `build/eco`.
+  - Review findings D1 to D3 each have their test or run in r16 and a row in `doc/design_review.rst`: D2 and D3 are met, D1 is met at FF with the shortfall at SS listed under Open.
+- Release 1.1 (tag `release-1.1`, commit 5b4d55a) with run r15: SIGNOFF PASS, every own check passing, hold at FF 6.2 ps in both modes, the worst clock gate CLK slew 48.2 ps at TT. r16 rebuilt it from 0e0c094 with the same figures.
 - Release 1.0 (tag `release-1.0`, commit cf0969a) with run r13, a release with the listed VSS miss, not a signed-off release.
 - CI: sign-off's lock, design, bench, mutants and coverage; for release 1.2, the bench on the patched RTL, the scan clock count and its bad case, the four-state run, the configuration and the read-gate fault (sign-off's `faults`), and the key SRAM idle check on its bad input; lint; the RTL equivalence proof and its bad case; the four-state check; the flow through global placement with its checks; `signoff run --early`; the floorplan and scan check; every own check against its bad input.
 
 Open:
-- The delay-cell route of the flavour stage (`flow/eco_vt_route.tcl`) has not run to its end: r14 and r15 needed no delay cell, and the trial on r13's database was stopped after its second pass.
-- The flavour stage times func mode only, so a shift-only port hold path under 5 ps would not be mended by it. None occurred in r15 (shift hold at FF 6.2 ps).
+- The delay-cell route of the flavour stage (`flow/eco_vt_route.tcl`) has not run to its end: r14, r15 and r16 needed no delay cell, and the trial on r13's database was stopped after its second pass.
+- The flavour stage times func mode only, so a shift-only port hold path under 5 ps would not be mended by it. None occurred in r15 or r16 (shift hold at FF 6.2 ps in release 1.1, 5.7 ps in release 1.2).
 - Lint still needs `-Wno-MULTIDRIVEN` for `u_reorder.work` and `u_reorder.slot_bank`, packed vectors written per slot from eight group-clock processes.
 - Two mutants are set aside by sign-off's rule and caught by no test: the readback-select term in `fkh_config` and the scan-enable term of the key SRAM write. Both show only while `scan_en` is high, and a reset must follow scan use, so no port test can show them (the `reset` run now applies that sequence).
-- Release 1.2's release run and tag (above). The ECO is in place and signed off in trial t17 only:
-  - `eco/key_sram_clock_gates.patch` gives each key SRAM port a clock gate on its access enable, which already carries the inverse of `scan_en`; `make eco-rtl` applies it to a copy of the frozen RTL in `build/eco/rtl`, and `make eco-synth` synthesizes that copy for sign-off's equivalence check.
-  - `flow/eco_gates.tcl` removes the six leaf buffers that clocked only a key SRAM, feeds the twelve gates (ICGx3, chosen for arrival) from the net above, ties their test enables low, swaps one cell to SLVT for the read enables' setup, locks every start cell and legalizes the new ones. `flow/eco_gates_route.tcl` routes the touched nets until no router marker is left (any marker left must be among the router's own 216 on release 1.1's database, `flow/eco_base_markers.tcl`). Fill, the flow's final stage and the stream follow in `build/eco`.
-  - Release 1.1's final database shows the router 216 markers (metal spacing between clock nets near clock gate outputs and the rails) that its own routes ended without, and that sign-off's DRC deck passed in r15. Their cause was not found. The ECO route's fourth pass clears them.
-  - The gate size was chosen with the new nets read without wire, so at SS the key SRAM clock pins came out 5 to 8 ps later than release 1.1 after routing, not within the 3 ps that the choice saw.
-  - `frozen` lists only the removed leaf buffers under `except`: sign-off fails an entry that matches no change, and added cells change none of the kept items.
+- D1 is met at FF, where hold at the SRAM inputs is decided, but not to the plan's "within a few picoseconds" at SS: the gate size was chosen with the new nets read without wire, so after routing the key SRAM clock pins arrive 5.1 to 8.2 ps later than in release 1.1 at SS (worst SRAM read path slack 236.4 ps against 242.4).
+- Release 1.1's final database shows the router 216 markers that its own routes ended without. Run r16 read them: each is a spacing of 18 to 27 nm (one box 18 by 8 nm) next to a gated clock tree net, which meets the kit's 18 nm that sign-off's DRC deck checks and misses the clock tree's non-default rule of twice the spacing (36 nm on M1 and M2). Why the router's own routes end without them was not found. The ECO route clears them in release 1.2.
+- `frozen` lists only the removed leaf buffers under `except`: sign-off fails an entry that matches no change, and added cells change none of the kept items.
 
 Noticed and left:
-- The worst data slew, 318.0 ps at SS against 320 (r15 and t17), is the output of scan flop `u_toeplitz.partial[288]` (SDFHx1), which drives an 80 um wire (21.5 fF) to its one functional load `_84905_` while sitting beside its scan neighbour; the path has 412 ps of setup slack. Found by reading r15's database; nothing was changed.
-- Hold at FF fell from 6.2 to 5.7 ps in the ECO on the descriptor port path that the ECO did not touch, likely from clock wires that the route's fourth pass moved; not checked.
+- The worst data slew, 318.0 ps at SS against 320 (r15, t17 and r16), is the output of scan flop `u_toeplitz.partial[288]` (SDFHx1), which drives an 80 um wire (21.5 fF) to its one functional load `_84905_` while sitting beside its scan neighbour; the path has 412 ps of setup slack. Found by reading r15's database; nothing was changed.
+- Hold at FF falls from 6.2 to 5.7 ps in the ECO on the descriptor port path `desc_data[559]` to `u_ingress.in_desc[559]`, which the ECO does not touch. Reading both FF hold reports of r16: the input delay is budgeted from the mean register clock arrival, whose reference register moves with the key SRAM clock arrivals, and the register picked for it arrives 0.3 ps earlier in the ECO (`u_reorder.second[241]` at 198.7 ps against `u_config.table_entries[97]` at 199.0 ps); the capture clock arrives 0.3 ps later, from the wire of `clkbuf_0_u_ingress.input_clk` (10.7311 fF against 10.7096 fF) that the ECO route moved. The data path is unchanged. Nothing was changed (`runs/r16_release.rst`, section Hold at FF).
 
 ## Tools
 
@@ -115,7 +119,7 @@ It takes about fifteen minutes at four threads. `.ci/run` installs what is missi
 
 ## Make targets
 
-`make synth`, `floorplan`, `scan`, `place`, `repair`, `detail`, `cts`, `cts-repair`, `grt`, `route`, `eco`, `eco-vt`, `fill`, `final`, `gds` (each restarts from the stage whose inputs changed), the hand-off views `views` (`gds-view`, `lef`, `liberty-ss`, `liberty-ff`, `netlist`, `spef-ss`, `spef-ff`, `sdc-func`, `sdc-shift`, each read back in the tool that consumes it), `power-reports`, `ir-maps` and `pin-map`, the views' bad-input checks `views-bad` and `liberty-budget-bad`, `signoff` (the whole sign-off run and the own checks on the final database), and `ci`, `early`, `check-floorplan`, `check-floorplan-bad`, `scan-shift` and `model`. For release 1.2: `eco-rtl`, `eco-synth`, `eco-gates` (the ECO stages in `ECO_DIR`, default `build/eco`, from release 1.1's final database), `eco-views`, `signoff-base` and `signoff-eco` (the two halves of `signoff`, which now signs off release 1.1 and then the ECO), `eco-scan-clock`, `eco-scan-clock-bad` and `eco-scan-clock-netlist`. `BUILD_DIR` (default `build/fkh`, which sign-off reads) and `NUM_THREADS` (default 4) are set on the command line, and `ROUTE_LOCK` names a lock file that keeps detailed routes one at a time on a shared machine. A pass from an empty build folder to the sign-off verdict took 3 h 21 min on 12 threads in run r13, 3 h 46 min in run r14 (9 minutes of it waiting for the route lock) and 3 h 8 min in run r15 (to the last own check), with about 30 GB in detailed routing. A delay-cell route in the flavour stage adds about 50 minutes where it runs.
+`make synth`, `floorplan`, `scan`, `place`, `repair`, `detail`, `cts`, `cts-repair`, `grt`, `route`, `eco`, `eco-vt`, `fill`, `final`, `gds` (each restarts from the stage whose inputs changed), the hand-off views `views` (`gds-view`, `lef`, `liberty-ss`, `liberty-ff`, `netlist`, `spef-ss`, `spef-ff`, `sdc-func`, `sdc-shift`, each read back in the tool that consumes it), `power-reports`, `ir-maps` and `pin-map`, the views' bad-input checks `views-bad` and `liberty-budget-bad`, `signoff` (the whole sign-off run and the own checks on the final database), and `ci`, `early`, `check-floorplan`, `check-floorplan-bad`, `scan-shift` and `model`. For release 1.2: `eco-rtl`, `eco-synth`, `eco-gates` (the ECO stages in `ECO_DIR`, default `build/eco`, from release 1.1's final database), `eco-views`, `signoff-base` and `signoff-eco` (the two halves of `signoff`, which now signs off release 1.1 and then the ECO), `eco-scan-clock`, `eco-scan-clock-bad` and `eco-scan-clock-netlist`. `BUILD_DIR` (default `build/fkh`, which sign-off reads) and `NUM_THREADS` (default 4) are set on the command line, and `ROUTE_LOCK` names a lock file that keeps detailed routes one at a time on a shared machine. A pass from an empty build folder to the sign-off verdict took 3 h 21 min on 12 threads in run r13, 3 h 46 min in run r14 (9 minutes of it waiting for the route lock) 3 h 8 min in run r15 (to the last own check), and 5 h 23 min in run r16, which rebuilt release 1.1 (3 h 18 min to the stream, with ECO routes of 57 and 56 minutes on that machine), ran the release 1.2 ECO and signed off both (to the last own check), with about 30 GB in detailed routing. A delay-cell route in the flavour stage adds about 50 minutes where it runs.
 
 ## Layout of the repository
 
