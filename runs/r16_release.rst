@@ -180,10 +180,11 @@ Hold at FF
 Hold at FF is 6.2 ps in release 1.1 and 5.7 ps in the ECO, in both modes, on
 the descriptor port path ``desc_data[559]`` to ``u_ingress.in_desc[559]``,
 which the ECO does not touch. The path's launch is the port's budgeted
-input delay, taken from the mean arrival at the register clock pins, and the
-mean's reference register and its arrival change with the key SRAM clock
-arrivals. Reading sign-off's FF hold reports of both configurations of this
-run:
+input delay, referred by sign-off's ``at_mean_arrival`` to a register at
+the mean register clock arrival. The mean is 214.1 ps at FF in both
+configurations, but the register picked changed; why the pick changed was
+not looked into. Reading sign-off's FF hold reports of both configurations
+of this run:
 
 .. list-table::
    :header-rows: 1

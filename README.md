@@ -105,7 +105,7 @@ Open:
 
 Noticed and left:
 - The worst data slew, 318.0 ps at SS against 320 (r15, t17 and r16), is the output of scan flop `u_toeplitz.partial[288]` (SDFHx1), which drives an 80 um wire (21.5 fF) to its one functional load `_84905_` while sitting beside its scan neighbour; the path has 412 ps of setup slack. Found by reading r15's database; nothing was changed.
-- Hold at FF falls from 6.2 to 5.7 ps in the ECO on the descriptor port path `desc_data[559]` to `u_ingress.in_desc[559]`, which the ECO does not touch. Reading both FF hold reports of r16: the input delay is budgeted from the mean register clock arrival, whose reference register moves with the key SRAM clock arrivals, and the register picked for it arrives 0.3 ps earlier in the ECO (`u_reorder.second[241]` at 198.7 ps against `u_config.table_entries[97]` at 199.0 ps); the capture clock arrives 0.3 ps later, from the wire of `clkbuf_0_u_ingress.input_clk` (10.7311 fF against 10.7096 fF) that the ECO route moved. The data path is unchanged. Nothing was changed (`runs/r16_release.rst`, section Hold at FF).
+- Hold at FF falls from 6.2 to 5.7 ps in the ECO on the descriptor port path `desc_data[559]` to `u_ingress.in_desc[559]`, which the ECO does not touch. Reading both FF hold reports of r16: the input delay is budgeted from a reference register at the mean register clock arrival (sign-off's `at_mean_arrival`); the mean is 214.1 ps at FF in both, but the register picked changed and arrives 0.3 ps earlier in the ECO, for a reason not looked into (`u_reorder.second[241]` at 198.7 ps against `u_config.table_entries[97]` at 199.0 ps); the capture clock arrives 0.3 ps later, from the wire of `clkbuf_0_u_ingress.input_clk` (10.7311 fF against 10.7096 fF) that the ECO route moved. The data path is unchanged. Nothing was changed (`runs/r16_release.rst`, section Hold at FF).
 
 ## Tools
 
