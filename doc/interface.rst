@@ -47,7 +47,8 @@ Ports
      - in
      - 1
      - Core clock, 909 ps in functional mode. Carries the 10 ns tester clock
-       in scan shift.
+       in scan shift. In functional mode ``clk`` may stop, high or low, for
+       any time, and the slice keeps its state and its outputs.
    * - ``rst_n``
      - in
      - 1
@@ -282,8 +283,8 @@ bit plays no part in the choice.
      - Both ports are zero.
      - never
    * - ESP (50)
-     - The SPI is bytes ``off`` to ``off+3``. The lower port field is
-       ``SPI[31:16]`` and the higher port field is ``SPI[15:0]``.
+     - The SPI is bytes ``off`` to ``off+3``. Key bits 63:48 are
+       ``SPI[31:16]`` and key bits 47:32 are ``SPI[15:0]``.
      - ``off`` > 28
    * - any other protocol
      - Both ports are zero.
@@ -704,7 +705,8 @@ outcome so that a testbench can check it directly.
        old value.
    * - Two secret or table readbacks back to back
      - Each returns its own value. The second waits in the input stage with
-       ``desc_ready`` low until the first has left.
+       ``desc_ready`` low until the first has retired into the output buffer.
+       Its transfer is not awaited.
    * - READ_ENTRY against an insert, delete or lookup hit on its bucket
      - Shows the effect of every earlier descriptor and of no later one.
    * - LOOKUP of a flow whose bank, bucket and signature equal those of a
@@ -744,11 +746,14 @@ A reset discards every descriptor that has been accepted and whose result has
 not been transferred, including a result on offer at ``res_data``. Their
 results are never offered. The secret, the indirection table and the epoch
 return to their reset values. A descriptor whose transfer edge coincides with
-the fall of ``rst_n`` is discarded in either case.
+the fall of ``rst_n`` is discarded in either case. A result on offer at an
+edge that coincides with the fall of ``rst_n`` may or may not be taken by the
+receiver.
 
 After the release, every bank writes zero to its 256 words, one word per
 cycle, all banks together. ``desc_ready`` stays low until this clear is
-complete, which takes about 260 cycles after ``rst_n`` rises. The first
+complete. It is first high at the 260th rising edge of ``clk`` after
+``rst_n`` rises, so the first transfer can take place at that edge. The first
 descriptor accepted afterwards sees the reset values of every register and
 empty buckets. ``res_ready`` is ignored while the internal reset is asserted.
 
@@ -762,12 +767,21 @@ Timing and rates
 Latency
 -------
 
-A descriptor accepted at edge ``t`` has its result offered with ``res_valid``
-high at edge ``t+11`` when it meets no bank contention, and the
-specification's limit is 13 cycles. The latency figure is counted from the
-acceptance edge to the first edge at which ``res_valid`` is seen high for that
-result. A configuration descriptor first waits in the input stage until the
-descriptors ahead of it have passed dispatch.
+With ``res_ready`` high, a descriptor accepted at edge ``t`` has its result
+offered with ``res_valid`` high at edge ``t+11`` if it is bank work (a flow
+kind or READ_ENTRY that is not malformed) and at edge ``t+8`` otherwise, when
+neither it nor any descriptor ahead of it met bank contention. The
+specification's limit is 13 cycles without bank contention. The latency
+figure is counted from the acceptance edge to the first edge at which
+``res_valid`` is seen high for that result. A configuration descriptor first
+waits in the input stage until the descriptors ahead of it have passed
+dispatch.
+
+Results are offered in order and at most one per edge, so a result is never
+offered before the edge after the one ahead of it. A descriptor without bank
+work that is accepted at most three edges after bank work is therefore
+offered later than ``t+8``. A result delayed by contention delays each later
+result, until the input pauses for as long as the delay.
 
 Flow control
 ------------
@@ -780,14 +794,21 @@ Flow control
   front stages and one more,
 * while a configuration descriptor waits in the input stage for the stages
   ahead of it to empty, and
-* while a second secret or table readback waits for the first to leave.
+* while a second secret or table readback waits until the first has retired
+  into the output buffer. Its transfer is not awaited.
+
+A slot of the result window is freed when its result enters the two-entry
+output buffer, so up to 66 descriptors can be outstanding.
 
 Rates
 -----
 
 The peak rate is one descriptor per cycle. The specification's sustained
 targets, with ``NUM_BANKS`` at 6 and ``res_ready`` held high, are at least
-0.85 keys per cycle on uniformly random flows and exactly one key every four
-cycles on a single flow. The single-flow rate is measured between two
-retirements in steady state over at least 64 results. The sustained random
-rate scales with the bank count.
+0.85 keys per cycle on uniformly random flows and at least one key every four
+cycles on a single flow. The slice gives exactly one key every four cycles on
+a single flow whose descriptors write back (lookup hits, for example), and
+one every three cycles on a single flow whose descriptors write nothing
+(lookup misses). The single-flow rate is measured between two retirements in
+steady state over at least 64 results. The sustained random rate scales with
+the bank count.

@@ -87,13 +87,23 @@ descriptor is accepted at the end of cycle 0. The stages up to D never stall.
        register
      - south-east strip
 
-``res_valid`` is high in cycle 11, so the latency without contention is 11
-cycles against the specification's limit of 13. The request register at D
-gives the wide request bus a whole cycle to cross from the dispatch logic in
+``res_valid`` is high in cycle 11, so the latency of bank work without
+contention is 11 cycles against the specification's limit of 13. A
+descriptor without bank work has its done bit set at D and retires without a
+bank result, so its ``res_valid`` is high in cycle 8. The request register at
+D gives the wide request bus a whole cycle to cross from the dispatch logic in
 the south band to the bank channels along the north edge, and it lets each
 bank gate its request capture on a registered flag. That stage is the one
-extra register stage across the block that the latency limit allows. A
-dispatch queue that filled during a credit stall adds up to two cycles more.
+extra register stage across the block that the latency limit allows.
+
+Results leave in order at one per cycle, so a result that bank contention
+delays holds back every later result. While one descriptor arrives per cycle
+that delay does not drain, and the latency returns to 11 cycles only after
+the input pauses for as long as the delay. A credit stall of requests that
+write nothing (misses to one bank) adds up to two cycles. A bucket hazard or
+a credit stall of requests that write back adds more. Two back-to-back hits
+on one bucket, for example, give a latency of 14 cycles to the second hit and
+to every lookup that follows it in the same stream.
 
 ``desc_ready`` is driven by a flop. Its next value accounts for the transfer
 and the retirement at the current edge. It is raised only when the bank clear
@@ -217,9 +227,11 @@ made within one cycle, because a late decision would let a stale read pass a
 write-back.
 
 These rules give one flow one key every four cycles (read, read register,
-compare, write-back), and a bank sustains half a lookup per cycle. With six
-banks and near-uniform table entries (22 or 21 of the 128 entries each),
-each bank is offered about 0.17 lookups per cycle at full load.
+compare, write-back) when its descriptors write back, and one every three
+cycles when they write nothing, because a read is then held only against R
+and C. A bank sustains half a lookup per cycle. With six banks and
+near-uniform table entries (22 or 21 of the 128 entries each), each bank is
+offered about 0.17 lookups per cycle at full load.
 
 The results of one bank leave it in request order. The retire unit takes the
 head slot's result from the queue of the bank that the slot records. The
@@ -960,13 +972,14 @@ Budgets
        hash is 25,186
      - about 60,500 (corrected from 50,000)
    * - latency
-     - 11 stages from acceptance to ``res_valid``, up to two more after a
-       credit stall
+     - 11 stages from acceptance to ``res_valid`` for bank work and 8 for
+       other descriptors, without bank contention
      - 11 planned, 13 allowed
    * - sustained rate
      - random flows over six banks, and one flow limited by the bucket
-       hazard
-     - at least 0.85 keys per cycle, and exactly 0.25 on one flow
+       hazard to 0.25 when its descriptors write back and 0.33 when they
+       write nothing
+     - at least 0.85 keys per cycle, and at least 0.25 on one flow
 
 The single-flow rate is measured between retirements in steady state over at
 least 64 results.

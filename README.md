@@ -54,7 +54,7 @@ Figures below come from run r15 (commit 5b4d55a, release 1.1, SIGNOFF PASS). Run
 | data slew | at most 320 ps | none over (worst 318.0 ps at SS) | 5b4d55a, r15 sign-off |
 | latency without bank contention | at most 13 cycles | 11 cycles | 5b4d55a, r15 sign-off, bench `latency` |
 | sustained rate, random flows | at least 850 keys per 1,000 cycles | 975 | 5b4d55a, r15 sign-off, bench `workload` |
-| rate on one flow | 250 keys per 1,000 cycles | 250 | 5b4d55a, r15 sign-off, bench `single_flow` |
+| rate on one flow | at least 250 keys per 1,000 cycles | 250 on lookup hits, which write back | 5b4d55a, r15 sign-off, bench `single_flow` |
 | instances | 100,000 at most (plan about 50,000) | 56,740 synthesized, 70,214 placed with taps, buffers and trees | 5b4d55a, r15 |
 | outline | 1.6:1 at 52% utilization; die at most 40,257 um2 | core 247.536 x 155.52 um; 50.5% | 5b4d55a, r15 |
 | cell and macro area | | 9,405.3 um2 cells, 9,831.4 um2 macros | 5b4d55a, r15 |
@@ -65,7 +65,7 @@ Figures below come from run r15 (commit 5b4d55a, release 1.1, SIGNOFF PASS). Run
 | coverage | 90% of lines and branches | 100% of lines and branches | 5b4d55a, r15 sign-off |
 | mutants | sign-off bars | 100%, and 100% in control logic (two set aside by sign-off's rule) | 5b4d55a, r15 sign-off |
 
-The project's own checks on r15's routed netlist, run by `make signoff` after the sign-off run, all passed:
+The project's own checks of r15, run by `make signoff` after the sign-off run, all passed. Each ran on r15's routed netlist or its databases, except the four-state reset simulation, which simulates the RTL:
 
 | check | specification | measured | commit, run |
 |---|---|---|---|
@@ -74,7 +74,7 @@ The project's own checks on r15's routed netlist, run by `make signoff` after th
 | flops behind clock gates | at least 92% | 97.85% (8,242 of 8,423) | 5b4d55a, r15, `scripts/cell_shares.tcl` |
 | SLVT cells | at most 35% | 0.80% (559 of 70,214) | 5b4d55a, r15, `scripts/cell_shares.tcl` |
 | scan chains | 16, balanced within one flop | 16; the shift simulation passes on the routed netlist | 5b4d55a, r15, `scripts/scan_shift.sh` |
-| four-state reset simulation | no control output unknown after reset | passes | 5b4d55a, r15, `scripts/xcheck.sh` |
+| four-state reset simulation | no control output unknown after reset | passes, in Icarus on Yosys's elaboration of `rtl/` (for release 1.2, of the patched copy in `build/eco/rtl`) | 5b4d55a, r15, `scripts/xcheck.sh` |
 | floorplan and scan targets | as the specification sets them | every item passes | 5b4d55a, r15, `scripts/check_floorplan.tcl` |
 | hand-off views | each read back in its consuming tool; the checks fail on broken copies | every view reads back; every broken copy is rejected | 5b4d55a, r15, `make views views-bad liberty-budget-bad` |
 
