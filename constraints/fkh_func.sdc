@@ -60,8 +60,19 @@ set_false_path -to [get_ports {scan_out[*]}]
 set_false_path -from [get_ports {scan_in[*]}]
 
 # reset
-# rst_n is asynchronous and only enters the two-stage synchronizer. Its delay is bounded to one
-# core period so that assertion reaches both stages within a cycle, and it has no hold check
-# because release is retimed by the synchronizer.
+# rst_n is asynchronous. Its fall clears both synchronizer stages at once, and the internal reset
+# they drive reaches every register and SRAM input that takes it, and it gates desc_ready and
+# res_valid low. OpenSTA times a path through a clear pin only with the
+# variable below set, so it is set here for every tool that reads these constraints.
+set ::sta_preset_clear_arcs_enabled 1
+
+# Every path from rst_n is bounded to one core period: to both stages' clear pins, and through
+# their clear arcs to each endpoint of the internal reset, so that assertion takes effect
+# within a cycle. Release is retimed by the synchronizer, so there is no hold check.
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# desc_ready and res_valid fall with rst_n. The bound less their 360 ps output delay leaves
+# 549 ps to the ports, so no transfer completes at a clk edge that the fall of rst_n leads by
+# one core period.
+set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {desc_ready res_valid}]

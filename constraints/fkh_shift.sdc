@@ -32,8 +32,18 @@ set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # reset
-# rst_n is asynchronous and only enters the two-stage synchronizer. Its delay is bounded to one
-# core period as in functional mode, and it has no hold check because release is retimed by
-# the synchronizer.
+# rst_n is asynchronous. Its fall clears both synchronizer stages at once, and the internal reset
+# they drive reaches every register and SRAM input that takes it, and it gates desc_ready and
+# res_valid low. OpenSTA times a path through a clear pin only with the
+# variable below set, so it is set here for every tool that reads these constraints.
+set ::sta_preset_clear_arcs_enabled 1
+
+# Every path from rst_n is bounded to one core period as in functional mode: to both stages'
+# clear pins, and through their clear arcs to each endpoint of the internal reset. Release is
+# retimed by the synchronizer, so there is no hold check.
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# desc_ready and res_valid fall with rst_n. Their output delay is half the shift period here,
+# so their bound is one shift period, which leaves 5,000 ps to the ports.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {desc_ready res_valid}]

@@ -21,7 +21,7 @@ SUPPLY_V := 0.63
 IR_LIMIT_MV := 15.12
 
 .PHONY: views gds-view lef liberty liberty-ss liberty-ff netlist spef spef-ss spef-ff sdc sdc-func sdc-shift \
-  liberty-budget-bad views-bad power-reports ir-maps pin-map
+  liberty-budget-bad liberty-reset-bad views-bad power-reports ir-maps pin-map
 
 views: gds-view lef liberty netlist spef sdc
 gds-view: $(VIEW_DIR)/fkh.gds
@@ -85,6 +85,13 @@ $(VIEW_DIR)/fkh_%.lib: $(FINAL).odb $(VIEW_DIR)/fkh_%.spef $(HANDOFF_DIR)/fkh_fu
 liberty-budget-bad: $(VIEW_DIR)/fkh_ss.lib
 	python3 tests/cases/liberty_budget_bad.py $< $(HANDOFF_DIR)/fkh_ss_bad.lib
 	! LIB=$(HANDOFF_DIR)/fkh_ss_bad.lib WRAPPER=$(HANDOFF_DIR)/fkh_model_bad.v $(call budget_check,ss)
+
+# It must fail as well on a model without the arc from rst_n to desc_ready.
+liberty-reset-bad: $(VIEW_DIR)/fkh_ss.lib
+	python3 tests/cases/liberty_reset_bad.py $< $(HANDOFF_DIR)/fkh_ss_reset_bad.lib
+	! LIB=$(HANDOFF_DIR)/fkh_ss_reset_bad.lib WRAPPER=$(HANDOFF_DIR)/fkh_model_reset_bad.v $(call budget_check,ss) \
+	  > $(HANDOFF_DIR)/liberty_reset_bad.log 2>&1
+	grep "has no arc from rst_n to desc_ready" $(HANDOFF_DIR)/liberty_reset_bad.log
 
 # Every other read-back must fail on a broken copy of its view.
 views-bad: views

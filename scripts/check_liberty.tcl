@@ -57,3 +57,18 @@ foreach {label option ports point} {input -from desc_data* startpoint output -to
     $label $slack [get_full_name [get_property $path $point]] $tolerance]
 }
 if {$failed} { error "$library disagrees with the port budgets" }
+
+# reset to the flow control outputs
+# The output delays above hold the clock arrival back, which the bound gives back, so the arc
+# is held to the port timing's rst_n bound less the output budget, as in the block's own timing.
+set_max_delay [expr {$period - $arrival}] -from [get_ports rst_n] -to [get_ports {desc_ready res_valid}]
+foreach port {desc_ready res_valid} {
+  set paths [find_timing_paths -path_delay max -from [get_ports rst_n] -to [get_ports $port]]
+  if {![llength $paths]} { error "$library has no arc from rst_n to $port" }
+  set slack [get_property [lindex $paths 0] slack]
+  set verdict [expr {$slack >= -$tolerance ? "PASS" : "FAIL"}]
+  if {$verdict eq "FAIL"} { set failed 1 }
+  puts [format "%s %s: rst_n to %s slack %.1f ps against one core period less the output budget (tolerance %.1f ps)" \
+    $verdict $library $port $slack $tolerance]
+}
+if {$failed} { error "$library misses the rst_n bound" }

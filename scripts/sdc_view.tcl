@@ -16,8 +16,15 @@ proc timing_summary {} {
 # write
 # write_sdc resolves every reference pin and collection, so the view reads without the
 # helpers that the committed constraints source.
+# write_sdc leaves out the clear arc search that the committed constraints turn on, without
+# which no tool times rst_n to desc_ready and res_valid, so the view sets it again.
 if {[info exists ::env(OUT)]} {
   write_sdc -no_timestamp -digits 4 $::env(OUT)
+  if {$::sta_preset_clear_arcs_enabled} {
+    set file [open $::env(OUT) a]
+    puts $file "set ::sta_preset_clear_arcs_enabled 1"
+    close $file
+  }
   set file [open $::env(SUMMARY_FILE) w]
   puts $file [timing_summary]
   close $file

@@ -50,13 +50,20 @@ to_ns = "power_end_ns"
 
 # Release 1.1's final database is the start: ports, pin shapes, pin order, outline and the
 # place of every start cell are kept. Added cells (the gates, their tie cells and any repair
-# buffer) change none of these, and sign-off fails an except entry that matches no change
-# (trial on the ECO's placed database), so only the removed leaf buffers are listed.
+# buffer) change none of these, and sign-off fails an except entry that matches no change, so
+# only the six removed leaf buffers are listed, by name. Every other start cell, the bank SRAMs'
+# own clock buffers among them, stays frozen.
 [frozen]
 start = "build/fkh/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["sram_clock_buffer_*"]
+except = ["sram_clock_buffer_6", "sram_clock_buffer_7", "sram_clock_buffer_8", "sram_clock_buffer_9", "sram_clock_buffer_10", "sram_clock_buffer_11"]
 reason = "the six leaf buffers that clocked both ports of a key SRAM, and nothing else, are removed; their input nets now feed the new port clock gates"
+
+# A bank SRAM clock buffer that moves must fail frozen.
+[[fault]]
+name = "moved_bank_clock_buffer"
+build = "openroad -exit -no_init tests/faults/move_bank_clock_buffer.tcl"
+fails = "frozen"
 
 # A read gate that opens one cycle late must fail the bench.
 [[fault]]
