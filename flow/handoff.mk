@@ -21,7 +21,7 @@ SUPPLY_V := 0.63
 IR_LIMIT_MV := 15.12
 
 .PHONY: views gds-view lef liberty liberty-ss liberty-ff netlist spef spef-ss spef-ff sdc sdc-func sdc-shift \
-  liberty-budget-bad liberty-reset-bad views-bad power-reports ir-maps pin-map
+  liberty-budget-bad liberty-reset-bad reset-paths reset-paths-bad views-bad power-reports ir-maps pin-map
 
 views: gds-view lef liberty netlist spef sdc
 gds-view: $(VIEW_DIR)/fkh.gds
@@ -92,6 +92,34 @@ liberty-reset-bad: $(VIEW_DIR)/fkh_ss.lib
 	! LIB=$(HANDOFF_DIR)/fkh_ss_reset_bad.lib WRAPPER=$(HANDOFF_DIR)/fkh_model_reset_bad.v $(call budget_check,ss) \
 	  > $(HANDOFF_DIR)/liberty_reset_bad.log 2>&1
 	grep "has no arc from rst_n to desc_ready" $(HANDOFF_DIR)/liberty_reset_bad.log
+
+# the fall of rst_n to desc_ready and res_valid, in both modes at SS, TT and FF; TT's cells are
+# unpacked apart, since synthesis reads every Liberty file in LIB_DIR
+reset-paths: $(FINAL).v $(FINAL).spef $(LIB_DIR)/.unpacked scripts/reset_paths.tcl
+	@mkdir -p $(BUILD_DIR)/lib_tt $(BUILD_DIR)/reports
+	for file in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_TT_nldm_*.lib*; do \
+	  case $$file in \
+	    *.gz) gunzip -c $$file > $(BUILD_DIR)/lib_tt/$$(basename $$file .gz) ;; \
+	    *) ln -sf $$file $(BUILD_DIR)/lib_tt/ ;; \
+	  esac; \
+	done
+	set -o pipefail; \
+	for mode in func shift; do \
+	  for corner in SS TT FF; do \
+	    LIB_DIR=$$([ $$corner = TT ] && echo $(BUILD_DIR)/lib_tt || echo $(LIB_DIR)) CORNER=$$corner \
+	      SDC=constraints/fkh_$$mode.sdc NETLIST=$(FINAL).v SPEF=$(FINAL).spef $(STA) scripts/reset_paths.tcl \
+	      > $(BUILD_DIR)/reports/reset_paths_$${mode}_$$corner.log 2>&1 || { tail $(BUILD_DIR)/reports/reset_paths_$${mode}_$$corner.log; exit 1; }; \
+	    grep -h "rst_n to" $(BUILD_DIR)/reports/reset_paths_$${mode}_$$corner.log; \
+	  done; \
+	done | tee $(BUILD_DIR)/reports/reset_paths.txt
+
+# The same report must fail without the clear arc search.
+reset-paths-bad: $(FINAL).v $(FINAL).spef $(LIB_DIR)/.unpacked scripts/reset_paths.tcl
+	@mkdir -p $(BUILD_DIR)/reports
+	grep -v "sta_preset_clear_arcs_enabled" constraints/fkh_func.sdc > $(BUILD_DIR)/reports/fkh_func_no_clear_arcs.sdc
+	! CORNER=SS SDC=$(BUILD_DIR)/reports/fkh_func_no_clear_arcs.sdc NETLIST=$(FINAL).v SPEF=$(FINAL).spef \
+	  $(STA) scripts/reset_paths.tcl > $(BUILD_DIR)/reports/reset_paths_bad.log 2>&1
+	grep "no path from rst_n to desc_ready" $(BUILD_DIR)/reports/reset_paths_bad.log
 
 # Every other read-back must fail on a broken copy of its view.
 views-bad: views

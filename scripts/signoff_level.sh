@@ -67,5 +67,7 @@ fi
 step views_bad make -s views-bad BUILD_DIR="$build" LIB_DIR="$lib_dir"
 step liberty_budget_bad make -s liberty-budget-bad BUILD_DIR="$build" LIB_DIR="$lib_dir"
 step liberty_reset_bad make -s liberty-reset-bad BUILD_DIR="$build" LIB_DIR="$lib_dir"
+step reset_paths make -s reset-paths BUILD_DIR="$build" LIB_DIR="$lib_dir"
+step reset_paths_bad make -s reset-paths-bad BUILD_DIR="$build" LIB_DIR="$lib_dir"
 step ir_maps make -s ir-maps BUILD_DIR="$build" LIB_DIR="$lib_dir" RUN_NAME="$run_name" SIGNOFF_DIR="$signoff_dir" IR_IMAGE_DIR="$images"
 exit $status
