@@ -55,7 +55,12 @@ check eco_scan_clock make -s eco-scan-clock
 check eco_scan_clock_bad make -s eco-scan-clock-bad
 check eco_xcheck scripts/xcheck.sh build/ci/eco_xcheck build/eco/rtl
 check eco_config signoff validate signoff/fkh_eco.toml
-check eco_faults signoff run signoff/fkh_eco.toml -j "$NUM_THREADS" --only faults --out build/signoff/ci_eco_faults
+# The moved bank SRAM clock buffer is planted in the ECO's routed database, which CI does not
+# build, so CI runs every other fault and make signoff runs them all.
+mkdir -p build/ci/signoff
+check eco_faults_config python3 scripts/ci_faults_config.py signoff/fkh_eco.toml build/ci/signoff/fkh_eco.toml \
+  moved_bank_clock_buffer
+check eco_faults signoff run build/ci/signoff/fkh_eco.toml -j "$NUM_THREADS" --only faults --out build/signoff/ci_eco_faults
 check key_sram_idle_bad fails python3 scripts/key_sram_idle.py tests/cases/key_sram_idle_bad.csv
 
 # flow through global placement, early sign-off and the floorplan and scan targets
