@@ -56,7 +56,8 @@ specification, section Verification.
      - ``desc_ready`` and ``res_valid`` are gated by the internal reset. What
        a reset discards is specified.
      - ``reset`` run, with reset at several phases of traffic and an access
-       in the first cycle after reset
+       in the first cycle after reset, and the sign-off timing of the fall
+       of ``rst_n`` to both ports
    * - R5
      - With 63 slots in use, two transfers on consecutive edges both found
        ``desc_ready`` high, and the second took a 65th slot. The dispatch
@@ -221,12 +222,14 @@ faults, each fixed in the plan.
      - Hold buffers near the key SRAM pins, or a resize that changes a
        footprint, move start cells, and the frozen placement fails.
      - low
-     - Every start cell is fixed before ECO placement, repair inserts
-       buffers and resizes within a footprint only, and new cells are
-       listed under ``except`` by name prefix.
-     - sign-off's ``frozen`` check in the ECO's configuration
-     - met in release run r16 (as in trial t17): ``frozen`` passes with ports, pins, pin order,
-       outline and placement kept; 24 cells added, 6 removed (the leaf
-       buffers, listed), 1 resized (an SLVT swap), 0 moved. Added cells are
-       no change to the kept items, and sign-off fails an ``except`` entry
-       that matches no change, so the gates and tie cells are not listed.
+     - Every start cell is fixed before ECO placement, and repair inserts
+       buffers and resizes within a footprint only. Only the six removed
+       leaf buffers are listed under ``except``, by name.
+     - sign-off's ``frozen`` check in the ECO's configuration, and the fault
+       ``moved_bank_clock_buffer``, which moves a bank SRAM clock buffer and
+       must fail it
+     - met in release run r17 (as in r16 and trial t17): ``frozen`` passes
+       with ports, pins, pin order, outline and placement kept; 24 cells
+       added, 6 removed (the leaf buffers, listed by name), 1 resized (an
+       SLVT swap), 0 moved. The fault ``moved_bank_clock_buffer`` fails it,
+       and it passed the former ``except`` pattern.

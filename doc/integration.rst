@@ -49,7 +49,9 @@ removed and the target fails.
      - ``fkh_ss.lib``, ``fkh_ff.lib``
      - Timing models at SS and FF, each written by ``write_timing_model``
        in a session with one corner loaded. Read back in OpenSTA around a
-       wrapper with the netlist's ports and held to the port budgets below.
+       wrapper with the netlist's ports and held to the port budgets below,
+       the ``rst_n`` bound on the arcs to ``desc_ready`` and ``res_valid``
+       included.
    * - netlist
      - ``fkh.v``, ``fkh_scan_chains.txt``
      - The routed netlist with scan, without fill and taps, and the chain
@@ -64,8 +66,9 @@ removed and the target fails.
      - ``fkh_func.sdc``, ``fkh_shift.sdc``
      - The constraints of both modes as OpenSTA writes them after reading
        the committed ones on the routed netlist, with every reference pin
-       resolved. Read back in OpenSTA: the same worst setup and hold slack
-       and the same ``check_setup`` findings.
+       resolved and the clear arc search turned on as in the committed ones.
+       Read back in OpenSTA: the same worst setup and hold slack and the same
+       ``check_setup`` findings.
 
 The timing models are written from a copy of the functional constraints
 without the driving cell on the clock port, made at build time. With that
@@ -291,7 +294,9 @@ in the block's analysis.
      - input and output delay
    * - ``rst_n``
      - both
-     - 909 to both synchronizer stages
+     - 909 to every endpoint, through the synchronizer's clear as well; to
+       ``desc_ready`` and ``res_valid`` 909 in func and 10,000 in shift,
+       less their output delay
      - no hold check
      - asynchronous
    * - ``scan_en``
@@ -337,6 +342,18 @@ effect without a clock edge. Its release passes through the two stages, so
 the internal reset ends at the second rising edge of ``clk`` after ``rst_n``
 rises. ``clk`` must run across the release, because the control state takes
 its reset synchronously at the edges before that.
+
+``desc_ready`` and ``res_valid`` fall with ``rst_n``, through the
+synchronizer's clear and the internal reset, without a clock edge. The
+constraints bound the delay from the fall of ``rst_n`` to either port at
+every corner, to 549 ps in functional mode, which is one core period less the
+360 ps output budget, and to 5,000 ps in shift. The fall must therefore lead a rising edge of ``clk``
+at the block's pin by at least 909 ps for no transfer to complete at that
+edge. In run r17 the delay is at most 467.0 ps at SS, 334.7 ps at TT and
+257.8 ps at FF, so the block itself needs a lead of 827.0 ps. The chip's
+timing sees this path only if it searches clear arcs. The hand-off SDC turns
+that search on for OpenSTA (``sta_preset_clear_arcs_enabled``), and both
+timing models carry the arc from ``rst_n`` to each port.
 
 .. list-table::
    :header-rows: 1
@@ -546,6 +563,9 @@ Release 1.2 gates the clock of each key SRAM port. It is an ECO on release
 rebuilt release 1.1 from an empty build folder with the same figures as r15
 and then ran the ECO on its database. Sign-off gave SIGNOFF PASS for both.
 Trial t17 (``runs/t17_eco_trial.rst``) had given the same figures before.
+Release run r17 (``runs/r17_release.rst``, commit 777375d) signed off both
+again with the same layout and figures, after the constraints gained the
+reset timing given under Reset; its views carry that timing.
 
 What stays: ports, pin shapes and pin order, the outline, the place of every
 release 1.1 cell, the supply grid and bumps, the port budgets and the

@@ -740,15 +740,18 @@ The slice has one clock domain and one reset. ``rst_n`` asserts the internal
 reset as soon as it falls, without a clock edge, and ``desc_ready`` and
 ``res_valid`` fall with it. The internal reset is released at the second
 rising edge of ``clk`` after ``rst_n`` rises. No transfer completes on either
-link while ``rst_n`` is low or at those two edges.
+link at those two edges, nor at an edge while ``rst_n`` is low if its fall
+leads that edge by at least one core period (909 ps). That lead allows up to
+549 ps from the fall of ``rst_n`` to ``desc_ready`` and ``res_valid`` at the
+ports, which sign-off bounds at every corner, and the 360 ps output budget of
+the receiver.
 
 A reset discards every descriptor that has been accepted and whose result has
 not been transferred, including a result on offer at ``res_data``. Their
 results are never offered. The secret, the indirection table and the epoch
-return to their reset values. A descriptor whose transfer edge coincides with
-the fall of ``rst_n`` is discarded in either case. A result on offer at an
-edge that coincides with the fall of ``rst_n`` may or may not be taken by the
-receiver.
+return to their reset values. A descriptor whose transfer edge the fall of
+``rst_n`` leads by less than one core period is discarded in either case, and
+a result on offer at such an edge may or may not be taken by the receiver.
 
 After the release, every bank writes zero to its 256 words, one word per
 cycle, all banks together. ``desc_ready`` stays low until this clear is

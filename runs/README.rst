@@ -258,3 +258,13 @@ constraints. A dash means that the stage was not reached.
      - 0 after every route
      - 9,405.3 and 9,408.3 cells, 9,831 macros, 50.5%
      - r16_release.rst
+   * - r17
+     - 777375d
+     - clean clone, uninterrupted ``make signoff`` with the narrowed ``frozen`` table and the fall of ``rst_n`` timed: release 1.1 rebuilt (SIGNOFF PASS of ``fkh``, 28 checks passed), then the release 1.2 ECO (SIGNOFF PASS of ``fkh_eco``, 30 checks passed, the new fault caught); same layout as r16
+     - +14.9 (sign-off, SS, both levels)
+     - 0
+     - func +6.2 and +5.7 (FF), shift +6.2 and +5.7 (FF)
+     - 0
+     - 0 after every route
+     - 9,405.3 and 9,408.3 cells, 9,831 macros, 50.5%
+     - r17_release.rst

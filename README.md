@@ -8,15 +8,19 @@ Routed design of release 1.2, from run r16 of commit 0e0c094: three mirrored ban
 
 ## Status
 
-**Release 1.2 is commit 0e0c094 (tag `release-1.2`). Run r16, a clean, uninterrupted `make signoff` of that commit from an empty build folder, rebuilt release 1.1, ran the key SRAM clock gate ECO on its routed database, and gave SIGNOFF PASS in both configurations: `fkh` (release 1.1, 28 checks passed) and `fkh_eco` (release 1.2, 30 checks passed). Every own check of both passed.** Its record is `runs/r16_release.rst`; `runs/signoff.csv` holds its figures under both names. Issue 17 (release 1.2) is closed by it. The hand-off views of release 1.2 are those that `make eco-views` writes from the ECO's database.
+**Release 1.2 is signed off at commit 777375d by run r17, a clean, uninterrupted `make signoff` from an empty build folder. It rebuilt release 1.1, ran the key SRAM clock gate ECO on its routed database, and gave SIGNOFF PASS in both configurations: `fkh` (release 1.1, 28 checks passed) and `fkh_eco` (release 1.2, 30 checks passed). Every own check of both passed.** Its record is `runs/r17_release.rst`; `runs/signoff.csv` holds its figures under both names. The hand-off views of release 1.2 are those that `make eco-views` writes from the ECO's database at commit 777375d or later.
 
-Release 1.2 figures (r16, sign-off unless an own check is named), against release 1.1 as r16 rebuilt it (every release 1.1 figure of r16 equals run r15's):
+Commit 777375d keeps the RTL, patch and layout of 0e0c094 (tag `release-1.2`, run r16): r17's layout pictures are pixel for pixel r16's, and every sign-off figure equals r16's, to the rounding of r16's record, but those of the timing exceptions and shift-mode setup, which the newly searched paths from `rst_n` set. It changes two checks (issue 26):
+- `frozen` lists under `except` exactly the six removed key SRAM leaf buffers, by name, so every other release 1.1 cell, the bank SRAM clock buffers among them, must keep its place. The fault `moved_bank_clock_buffer`, a bank SRAM clock buffer moved two sites on a copy of the ECO's database, fails it in r17, and passed the former pattern.
+- The fall of `rst_n` to `desc_ready` and `res_valid` is timed in both modes at every corner, against one core period less the 360 ps output budget in func. The hand-off SDC and both timing models carry the path. In r17 it takes at most 467.0 ps at SS, so the fall of `rst_n` must lead a clock edge by 909 ps, as signed off, for no transfer to complete at that edge (827.0 ps at r17's figures).
 
-| item | release 1.1 (r16, as r15) | release 1.2 (r16) |
+Release 1.2 figures (r17, sign-off unless an own check is named), against release 1.1 as r17 rebuilt it:
+
+| item | release 1.1 (r17, as r16 and r15) | release 1.2 (r17, as r16) |
 |---|---|---|
-| setup func SS / TT / FF | +14.9 / +155.7 / +220.7 ps | +14.9 / +155.8 / +220.4 ps |
+| setup func SS / TT / FF | +14.9 / +155.7 / +220.7 ps | +14.9 / +155.7 / +220.4 ps (155.749; r16's record gives +155.8) |
 | hold func and shift SS / TT / FF | +10.3 / +11.1 / +6.2 ps | +10.1 / +10.9 / +5.7 ps |
-| setup shift SS / TT / FF | +902.9 / +905.2 / +906.5 ps | +902.9 / +905.3 / +906.5 ps |
+| setup shift SS / TT / FF | +173.7 / +380.2 / +491.1 ps, the fall of `rst_n` to a register against its 909 ps bound (+902.9 / +905.2 / +906.5 in r16, where that path was not searched) | +173.7 / +380.2 / +491.1 ps (+902.9 / +905.3 / +906.5 in r16) |
 | key SRAM clock pin arrival, FF early / SS late | | within 1.5 ps / 5.1 to 8.2 ps later (`flow/eco_gates_report.tcl`) |
 | gate enable setup at SS | | read 41.7 ps and more, write 356.6 ps and more |
 | power with SRAM views, idle / quarter / full load (own check) | 39.42 / 48.73 / 71.76 mW | 3.77 / 22.00 / 70.90 mW |
@@ -27,8 +31,9 @@ Release 1.2 figures (r16, sign-off unless an own check is named), against releas
 | router markers | 0 after each route | 0 after the ECO route's sixth pass |
 | bench | 975, 250, 11 cycles | 975, 250, 11 cycles |
 | scan: key SRAM clock edges in 1,000 shift cycles (own check) | 6,000 a port kind | none |
+| fall of `rst_n` to `desc_ready` / `res_valid`, SS / TT / FF (own check `reset_paths`) | 461.0 / 329.0 / 253.8 ps and 466.9 / 334.6 / 257.7 ps, against 549 | 461.0 / 329.0 / 253.8 ps and 467.0 / 334.7 / 257.8 ps, against 549 |
 
-Trial t17 (`runs/t17_eco_trial.rst`, commit f5df8ff on r15's build folder) had given the same release 1.2 figures before the release run.
+Run r16 (`runs/r16_release.rst`, commit 0e0c094) gave the same figures, and trial t17 (`runs/t17_eco_trial.rst`, commit f5df8ff on r15's build folder) the same release 1.2 figures before it.
 
 **Release 1.1 is commit 5b4d55a (tag `release-1.1`). Run r15, a clean, uninterrupted `make signoff` of that commit, gave SIGNOFF PASS (28 checks passed), and every own check passed.** Its record is `runs/r15_release.rst`.
 
@@ -85,14 +90,16 @@ Closed:
 - The testbench with its sequential reference model. All ten runs pass in sign-off, on the RTL, the synthesized and the routed netlist.
 - The make-driven flow from synthesis to GDS with content-hash restarts: scan swap and stitch, the `scan_en` tree, the clock tree with the SRAM lead and the port register balance, repair at SS and FF in both modes after the tree and at global route, detailed route, the ECO in two rounds on extracted wires, the hold stage by threshold flavour, fill, extraction, the stream, and the hand-off views with their read-back checks.
 - Issue classes closed in sign-off: the `rtl` check, shift-mode hold from `scan_en`, data slew (r08), port skew (r09), setup, hold and clock slew (r11, r12, r13 and r15 from clean checkouts), and the static IR drop on both rails (r14, r15).
-- Clean uninterrupted `make signoff` runs from empty build folders: r09, r11, r13, r14, r15 and r16, each recorded in runs/signoff.csv in its turn (the file now holds r16's figures, under `fkh` and `fkh_eco`).
+- Clean uninterrupted `make signoff` runs from empty build folders: r09, r11, r13, r14, r15, r16 and r17, each recorded in runs/signoff.csv in its turn (the file now holds r17's figures, under `fkh` and `fkh_eco`).
+- Issue 26 with run r17: `frozen` names the six removed buffers and the fault `moved_bank_clock_buffer` fails it; both modes' constraints turn on the clear arc search and bound the fall of `rst_n` to `desc_ready` and `res_valid`; the hand-off SDC sets the search again, the Liberty read-back requires the arc within its bound (`liberty-reset-bad` shows it failing without the arc), and the own check `reset_paths` reports the path in both modes at SS, TT and FF (`reset-paths-bad` shows it failing without the search).
+- Issue 27: the interface, the specification, the integration notes and this file state the latency of work without a bank result (8 cycles), the latency behind contention, the single-flow rate of flows that write nothing (one key every three cycles), the ESP port bits, the window capacity (66 with the output buffer), the first ready edge after reset (the 260th), the stopped clock and the readback wait as the design behaves.
 - Release 1.2 (tag `release-1.2`, commit 0e0c094) with run r16: SIGNOFF PASS of `fkh` and of `fkh_eco`, and every own check of both passing. The ECO:
   - `eco/key_sram_clock_gates.patch` gives each key SRAM port a clock gate on its access enable, which already carries the inverse of `scan_en`; `make eco-rtl` applies it to a copy of the frozen RTL in `build/eco/rtl`, and `make eco-synth` synthesizes that copy for sign-off's equivalence check.
   - `flow/eco_gates.tcl` removes the six leaf buffers that clocked only a key SRAM, feeds the twelve gates (ICGx3, chosen for arrival) from the net above, ties their test enables low, swaps one cell to SLVT for the read enables' setup, locks every start cell and legalizes the new ones. `flow/eco_gates_route.tcl` routes the touched nets until no router marker is left (any marker left must be among the router's own 216 on release 1.1's database, `flow/eco_base_markers.tcl`). Fill, the flow's final stage and the stream follow in `build/eco`.
-  - Review findings D1 to D3 each have their test or run in r16 and a row in `doc/design_review.rst`: D2 and D3 are met, D1 is met at FF with the shortfall at SS listed under Open.
+  - Review findings D1 to D3 each have their test or run in r16 (D3 again in r17, with the narrowed `frozen` table) and a row in `doc/design_review.rst`: D2 and D3 are met, D1 is met at FF with the shortfall at SS listed under Open.
 - Release 1.1 (tag `release-1.1`, commit 5b4d55a) with run r15: SIGNOFF PASS, every own check passing, hold at FF 6.2 ps in both modes, the worst clock gate CLK slew 48.2 ps at TT. r16 rebuilt it from 0e0c094 with the same figures.
 - Release 1.0 (tag `release-1.0`, commit cf0969a) with run r13, a release with the listed VSS miss, not a signed-off release.
-- CI: sign-off's lock, design, bench, mutants and coverage; for release 1.2, the bench on the patched RTL, the scan clock count and its bad case, the four-state run, the configuration and the read-gate fault (sign-off's `faults`), and the key SRAM idle check on its bad input; lint; the RTL equivalence proof and its bad case; the four-state check; the flow through global placement with its checks; `signoff run --early`; the floorplan and scan check; every own check against its bad input.
+- CI: sign-off's lock, design, bench, mutants and coverage; for release 1.2, the bench on the patched RTL, the scan clock count and its bad case, the four-state run, the configuration and the read-gate fault (sign-off's `faults`, from a copy of the configuration without `moved_bank_clock_buffer`, which needs the ECO's routed database and runs in `make signoff`), and the key SRAM idle check on its bad input; lint; the RTL equivalence proof and its bad case; the four-state check; the flow through global placement with its checks; `signoff run --early`; the floorplan and scan check; every own check against its bad input.
 
 Open:
 - The delay-cell route of the flavour stage (`flow/eco_vt_route.tcl`) has not run to its end: r14, r15 and r16 needed no delay cell, and the trial on r13's database was stopped after its second pass.
@@ -101,7 +108,6 @@ Open:
 - Two mutants are set aside by sign-off's rule and caught by no test: the readback-select term in `fkh_config` and the scan-enable term of the key SRAM write. Both show only while `scan_en` is high, and a reset must follow scan use, so no port test can show them (the `reset` run now applies that sequence).
 - D1 is met at FF, where hold at the SRAM inputs is decided, but not to the plan's "within a few picoseconds" at SS: the gate size was chosen with the new nets read without wire, so after routing the key SRAM clock pins arrive 5.1 to 8.2 ps later than in release 1.1 at SS (worst SRAM read path slack 236.4 ps against 242.4).
 - Release 1.1's final database shows the router 216 markers that its own routes ended without. Run r16 read them: each is a spacing of 18 to 27 nm (one box 18 by 8 nm) next to a gated clock tree net, which meets the kit's 18 nm that sign-off's DRC deck checks and misses the clock tree's non-default rule of twice the spacing (36 nm on M1 and M2). Why the router's own routes end without them was not found. The ECO route clears them in release 1.2.
-- `frozen` lists only the removed leaf buffers under `except`: sign-off fails an entry that matches no change, and added cells change none of the kept items.
 
 Noticed and left:
 - The worst data slew, 318.0 ps at SS against 320 (r15, t17 and r16), is the output of scan flop `u_toeplitz.partial[288]` (SDFHx1), which drives an 80 um wire (21.5 fF) to its one functional load `_84905_` while sitting beside its scan neighbour; the path has 412 ps of setup slack. Found by reading r15's database; nothing was changed.
@@ -119,7 +125,7 @@ It takes about fifteen minutes at four threads. `.ci/run` installs what is missi
 
 ## Make targets
 
-`make synth`, `floorplan`, `scan`, `place`, `repair`, `detail`, `cts`, `cts-repair`, `grt`, `route`, `eco`, `eco-vt`, `fill`, `final`, `gds` (each restarts from the stage whose inputs changed), the hand-off views `views` (`gds-view`, `lef`, `liberty-ss`, `liberty-ff`, `netlist`, `spef-ss`, `spef-ff`, `sdc-func`, `sdc-shift`, each read back in the tool that consumes it), `power-reports`, `ir-maps` and `pin-map`, the views' bad-input checks `views-bad` and `liberty-budget-bad`, `signoff` (the whole sign-off run and the own checks on the final database), and `ci`, `early`, `check-floorplan`, `check-floorplan-bad`, `scan-shift` and `model`. For release 1.2: `eco-rtl`, `eco-synth`, `eco-gates` (the ECO stages in `ECO_DIR`, default `build/eco`, from release 1.1's final database), `eco-views`, `signoff-base` and `signoff-eco` (the two halves of `signoff`, which now signs off release 1.1 and then the ECO), `eco-scan-clock`, `eco-scan-clock-bad` and `eco-scan-clock-netlist`. `BUILD_DIR` (default `build/fkh`, which sign-off reads) and `NUM_THREADS` (default 4) are set on the command line, and `ROUTE_LOCK` names a lock file that keeps detailed routes one at a time on a shared machine. A pass from an empty build folder to the sign-off verdict took 3 h 21 min on 12 threads in run r13, 3 h 46 min in run r14 (9 minutes of it waiting for the route lock) 3 h 8 min in run r15 (to the last own check), and 5 h 23 min in run r16, which rebuilt release 1.1 (3 h 18 min to the stream, with ECO routes of 57 and 56 minutes on that machine), ran the release 1.2 ECO and signed off both (to the last own check), with about 30 GB in detailed routing. A delay-cell route in the flavour stage adds about 50 minutes where it runs.
+`make synth`, `floorplan`, `scan`, `place`, `repair`, `detail`, `cts`, `cts-repair`, `grt`, `route`, `eco`, `eco-vt`, `fill`, `final`, `gds` (each restarts from the stage whose inputs changed), the hand-off views `views` (`gds-view`, `lef`, `liberty-ss`, `liberty-ff`, `netlist`, `spef-ss`, `spef-ff`, `sdc-func`, `sdc-shift`, each read back in the tool that consumes it), `power-reports`, `ir-maps` and `pin-map`, the views' bad-input checks `views-bad`, `liberty-budget-bad` and `liberty-reset-bad`, the report of the fall of `rst_n` to the flow control outputs `reset-paths` and its bad case `reset-paths-bad`, `signoff` (the whole sign-off run and the own checks on the final database), and `ci`, `early`, `check-floorplan`, `check-floorplan-bad`, `scan-shift` and `model`. For release 1.2: `eco-rtl`, `eco-synth`, `eco-gates` (the ECO stages in `ECO_DIR`, default `build/eco`, from release 1.1's final database), `eco-views`, `signoff-base` and `signoff-eco` (the two halves of `signoff`, which now signs off release 1.1 and then the ECO), `eco-scan-clock`, `eco-scan-clock-bad` and `eco-scan-clock-netlist`. `BUILD_DIR` (default `build/fkh`, which sign-off reads) and `NUM_THREADS` (default 4) are set on the command line, and `ROUTE_LOCK` names a lock file that keeps detailed routes one at a time on a shared machine. A pass from an empty build folder to the sign-off verdict took 3 h 21 min on 12 threads in run r13, 3 h 46 min in run r14 (9 minutes of it waiting for the route lock) 3 h 8 min in run r15 (to the last own check), 5 h 23 min in run r16, which rebuilt release 1.1 (3 h 18 min to the stream, with ECO routes of 57 and 56 minutes on that machine), ran the release 1.2 ECO and signed off both (to the last own check), with about 30 GB in detailed routing, and 5 h 15 min in run r17, which did the same (3 h 20 min to the stream). A delay-cell route in the flavour stage adds about 50 minutes where it runs.
 
 ## Layout of the repository
 
@@ -137,4 +143,4 @@ It takes about fifteen minutes at four threads. `.ci/run` installs what is missi
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | run table, run records and layout pictures |
 | `tests/cases/` | test inputs written for the project |
-| `tests/faults/` | faults that sign-off plants (the read gate opened a cycle late) |
+| `tests/faults/` | faults that sign-off plants (the read gate opened a cycle late, a bank SRAM clock buffer moved) |
