@@ -231,5 +231,4 @@ faults, each fixed in the plan.
      - met in release run r17 (as in r16 and trial t17): ``frozen`` passes
        with ports, pins, pin order, outline and placement kept; 24 cells
        added, 6 removed (the leaf buffers, listed by name), 1 resized (an
-       SLVT swap), 0 moved. The fault ``moved_bank_clock_buffer`` fails it,
-       and it passed the former ``except`` pattern.
+       SLVT swap), 0 moved. The fault ``moved_bank_clock_buffer`` fails it.

@@ -558,14 +558,13 @@ Release 1.2
 
 Release 1.2 gates the clock of each key SRAM port. It is an ECO on release
 1.1's routed database; the figures in the sections above are release 1.1's
-(run r15), and this section gives what changes, from release run r16
-(``runs/r16_release.rst``, commit 0e0c094, tag ``release-1.2``), which
-rebuilt release 1.1 from an empty build folder with the same figures as r15
-and then ran the ECO on its database. Sign-off gave SIGNOFF PASS for both.
-Trial t17 (``runs/t17_eco_trial.rst``) had given the same figures before.
-Release run r17 (``runs/r17_release.rst``, commit 777375d) signed off both
-again with the same layout and figures, after the constraints gained the
-reset timing given under Reset; its views carry that timing.
+(run r15), and this section gives what differs in release 1.2, from release
+run r16 (``runs/r16_release.rst``, commit 0e0c094, tag ``release-1.2``),
+which rebuilt release 1.1 from an empty build folder with the same figures as
+r15 and then ran the ECO on its database. Sign-off gave SIGNOFF PASS for
+both. Trial t17 (``runs/t17_eco_trial.rst``) gave the same figures. The views
+of release 1.2 are those of run r17 (``runs/r17_release.rst``, commit
+777375d), and they carry the reset timing given under Reset.
 
 What stays: ports, pin shapes and pin order, the outline, the place of every
 release 1.1 cell, the supply grid and bumps, the port budgets and the

@@ -772,19 +772,21 @@ Latency
 
 With ``res_ready`` high, a descriptor accepted at edge ``t`` has its result
 offered with ``res_valid`` high at edge ``t+11`` if it is bank work (a flow
-kind or READ_ENTRY that is not malformed) and at edge ``t+8`` otherwise, when
-neither it nor any descriptor ahead of it met bank contention. The
-specification's limit is 13 cycles without bank contention. The latency
-figure is counted from the acceptance edge to the first edge at which
-``res_valid`` is seen high for that result. A configuration descriptor first
-waits in the input stage until the descriptors ahead of it have passed
-dispatch.
+kind or READ_ENTRY that is not malformed) and at edge ``t+8`` otherwise, or
+at the edge after the result ahead of it if that is later, when neither it
+nor any descriptor ahead of it met bank contention and it did not wait in the
+input stage. The specification's limit is 13 cycles without bank contention.
+The latency figure is counted from the acceptance edge to the first edge at
+which ``res_valid`` is seen high for that result. A configuration descriptor
+first waits in the input stage until the descriptors ahead of it have passed
+dispatch, and a second secret or table readback until the first has retired.
+The wait adds to its latency, which stays within 13 cycles when no bank
+contention delays it.
 
 Results are offered in order and at most one per edge, so a result is never
-offered before the edge after the one ahead of it. A descriptor without bank
-work that is accepted at most three edges after bank work is therefore
-offered later than ``t+8``. A result delayed by contention delays each later
-result, until the input pauses for as long as the delay.
+offered before the edge after the one ahead of it. A result delayed by
+contention delays each later result, until the input pauses for as long as
+the delay.
 
 Flow control
 ------------

@@ -28,7 +28,7 @@ Pipeline
 ========
 
 Cycle ``n`` ends with the clock edge that loads its stage register. A
-descriptor is accepted at the end of cycle 0. The stages up to D never stall.
+descriptor is accepted at the end of cycle 0. The stages from G to D never stall.
 
 .. list-table::
    :header-rows: 1
@@ -240,7 +240,8 @@ result heads its bank's queue.
 
 Each request carries the epoch captured at D to the compare stage, so an
 epoch write never reaches a request dispatched before it. A configuration
-descriptor waits in IN until every stage from G to D is empty and then acts,
+descriptor waits in IN until every stage from G to D and the dispatch queue
+are empty and then acts,
 with ``desc_ready`` low meanwhile. Every earlier descriptor has then used the
 old secret, table and epoch, and every later one uses the new values. A
 secret or table readback copies the value into the readback register at that
@@ -592,8 +593,8 @@ The width is rounded up to the 0.432 um placement grid and the height to the
    * - die
      - 251.856 x 159.84 um, with a 2.16 um margin on every side
 
-The floorplan takes the core size from ``core_size`` in ``flow/settings.tcl``
-and no longer derives it from the synthesized netlist.
+The floorplan takes the core size from ``core_size`` in ``flow/settings.tcl``,
+not from the synthesized netlist.
 
 Macros
 ------

@@ -2,7 +2,7 @@
 r07: closure pass on floorplan ir4 (stopped)
 ============================================
 
-The first closure pass put every class fix of issue 9 together: the RTL of
+The first closure pass put every class fix of the closure plan together: the RTL of
 commit 27fb1b5 (registers in place of the unpacked arrays), the scan enable
 tree and the shift-mode repair sessions, the tree stage's new leaf rule, and
 floorplan trial ir4 with the key SRAM row centred on bump column 3. It ran

@@ -2,7 +2,7 @@
 r08: closure pass with the ECO stage
 ====================================
 
-The second closure pass ran every class fix of issue 9 from a clean clone
+The second closure pass ran every class fix of the closure plan from a clean clone
 with an empty build folder: the RTL of commit 27fb1b5, the scan enable tree
 and the repair sessions in shift mode, the tree stage's leaf rule, the key
 SRAM row back against the east edge with its own grid (floorplan trial ir5),
@@ -96,7 +96,7 @@ which no longer had anything under them; the rows are removed.
 .. list-table::
    :header-rows: 1
 
-   * - class (issue 9)
+   * - class
      - r06
      - r08
    * - ``rtl``

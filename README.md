@@ -10,17 +10,17 @@ Routed design of release 1.2, from run r16 of commit 0e0c094: three mirrored ban
 
 **Release 1.2 is signed off at commit 777375d by run r17, a clean, uninterrupted `make signoff` from an empty build folder. It rebuilt release 1.1, ran the key SRAM clock gate ECO on its routed database, and gave SIGNOFF PASS in both configurations: `fkh` (release 1.1, 28 checks passed) and `fkh_eco` (release 1.2, 30 checks passed). Every own check of both passed.** Its record is `runs/r17_release.rst`; `runs/signoff.csv` holds its figures under both names. The hand-off views of release 1.2 are those that `make eco-views` writes from the ECO's database at commit 777375d or later.
 
-Commit 777375d keeps the RTL, patch and layout of 0e0c094 (tag `release-1.2`, run r16): r17's layout pictures are pixel for pixel r16's, and every sign-off figure equals r16's, to the rounding of r16's record, but those of the timing exceptions and shift-mode setup, which the newly searched paths from `rst_n` set. It changes two checks (issue 26):
-- `frozen` lists under `except` exactly the six removed key SRAM leaf buffers, by name, so every other release 1.1 cell, the bank SRAM clock buffers among them, must keep its place. The fault `moved_bank_clock_buffer`, a bank SRAM clock buffer moved two sites on a copy of the ECO's database, fails it in r17, and passed the former pattern.
+Commit 777375d has the RTL, patch and layout of 0e0c094 (tag `release-1.2`); r17's layout pictures are pixel for pixel those of run r16 of 0e0c094. Two of its checks:
+- `frozen` lists under `except` exactly the six removed key SRAM leaf buffers, by name, so every other release 1.1 cell, the bank SRAM clock buffers among them, must keep its place. The fault `moved_bank_clock_buffer`, a bank SRAM clock buffer moved two sites on a copy of the ECO's database, fails it (r17).
 - The fall of `rst_n` to `desc_ready` and `res_valid` is timed in both modes at every corner, against one core period less the 360 ps output budget in func. The hand-off SDC and both timing models carry the path. In r17 it takes at most 467.0 ps at SS, so the fall of `rst_n` must lead a clock edge by 909 ps, as signed off, for no transfer to complete at that edge (827.0 ps at r17's figures).
 
 Release 1.2 figures (r17, sign-off unless an own check is named), against release 1.1 as r17 rebuilt it:
 
-| item | release 1.1 (r17, as r16 and r15) | release 1.2 (r17, as r16) |
+| item | release 1.1 (r17) | release 1.2 (r17) |
 |---|---|---|
-| setup func SS / TT / FF | +14.9 / +155.7 / +220.7 ps | +14.9 / +155.7 / +220.4 ps (155.749; r16's record gives +155.8) |
+| setup func SS / TT / FF | +14.9 / +155.7 / +220.7 ps | +14.9 / +155.7 / +220.4 ps |
 | hold func and shift SS / TT / FF | +10.3 / +11.1 / +6.2 ps | +10.1 / +10.9 / +5.7 ps |
-| setup shift SS / TT / FF | +173.7 / +380.2 / +491.1 ps, the fall of `rst_n` to a register against its 909 ps bound (+902.9 / +905.2 / +906.5 in r16, where that path was not searched) | +173.7 / +380.2 / +491.1 ps (+902.9 / +905.3 / +906.5 in r16) |
+| setup shift SS / TT / FF | +173.7 / +380.2 / +491.1 ps, the fall of `rst_n` to a register against its 909 ps bound | +173.7 / +380.2 / +491.1 ps |
 | key SRAM clock pin arrival, FF early / SS late | | within 1.5 ps / 5.1 to 8.2 ps later (`flow/eco_gates_report.tcl`) |
 | gate enable setup at SS | | read 41.7 ps and more, write 356.6 ps and more |
 | power with SRAM views, idle / quarter / full load (own check) | 39.42 / 48.73 / 71.76 mW | 3.77 / 22.00 / 70.90 mW |
@@ -33,7 +33,7 @@ Release 1.2 figures (r17, sign-off unless an own check is named), against releas
 | scan: key SRAM clock edges in 1,000 shift cycles (own check) | 6,000 a port kind | none |
 | fall of `rst_n` to `desc_ready` / `res_valid`, SS / TT / FF (own check `reset_paths`) | 461.0 / 329.0 / 253.8 ps and 466.9 / 334.6 / 257.7 ps, against 549 | 461.0 / 329.0 / 253.8 ps and 467.0 / 334.7 / 257.8 ps, against 549 |
 
-Run r16 (`runs/r16_release.rst`, commit 0e0c094) gave the same figures, and trial t17 (`runs/t17_eco_trial.rst`, commit f5df8ff on r15's build folder) the same release 1.2 figures before it.
+Run r16 (`runs/r16_release.rst`, commit 0e0c094) and, for release 1.2, trial t17 (`runs/t17_eco_trial.rst`, commit f5df8ff on r15's build folder) gave the same figures in every row but shift-mode setup, since their constraints did not time the fall of `rst_n`.
 
 **Release 1.1 is commit 5b4d55a (tag `release-1.1`). Run r15, a clean, uninterrupted `make signoff` of that commit, gave SIGNOFF PASS (28 checks passed), and every own check passed.** Its record is `runs/r15_release.rst`.
 
@@ -45,19 +45,19 @@ Release 1.0 is commit cf0969a (tag `release-1.0`), with the verdict SIGNOFF OPEN
 
 The RTL is frozen at commit a325570, and commit 27fb1b5 changed it once after the freeze, cycle-exact and proved so, because sign-off's `rtl` check could not read its register arrays. The outline is frozen at a core of 247.536 x 155.52 um (die 251.856 x 159.84 um, 40,256.7 um2).
 
-Figures below come from run r15 (commit 5b4d55a, release 1.1, SIGNOFF PASS). Run r16 (commit 0e0c094) rebuilt release 1.1 from an empty build folder at the same thread count and gave the same figure in each row that it was compared in: sign-off's setup, hold, skew, slew, IR, power and area, its 18 recorded figures (the `fkh` rows of `runs/signoff.csv` did not change), and the own power, cell share and clock gate slew checks. Release 1.0's figures are in `runs/r13_release.rst`.
+Figures below come from run r15 (commit 5b4d55a, release 1.1, SIGNOFF PASS), but for shift-mode setup, which comes from run r17 (commit 777375d), whose constraints time the fall of `rst_n`. Run r16 (commit 0e0c094) rebuilt release 1.1 from an empty build folder at the same thread count and gave the same figure in each row that it was compared in: sign-off's setup, hold, skew, slew, IR, power and area, its 18 recorded figures, and the own power, cell share and clock gate slew checks. Release 1.0's figures are in `runs/r13_release.rst`.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | setup, func (SS / TT / FF) | slack not negative | +14.9 / +155.7 / +220.7 ps | 5b4d55a, r15 sign-off |
 | hold, func (SS / TT / FF) | slack not negative | +10.3 / +11.1 / +6.2 ps | 5b4d55a, r15 sign-off |
-| setup, shift (SS / TT / FF) | slack not negative | +902.9 / +905.2 / +906.5 ps (least of setup and recovery) | 5b4d55a, r15 sign-off |
+| setup, shift (SS / TT / FF) | slack not negative | +173.7 / +380.2 / +491.1 ps (least of setup and recovery; the worst path is the fall of `rst_n` to a register, against its 909 ps bound) | 777375d, r17 sign-off |
 | hold, shift (SS / TT / FF) | slack not negative | +10.3 / +11.1 / +6.2 ps | 5b4d55a, r15 sign-off |
 | port skew | within 45.5 ps of the mean arrival | 24.7 ps at SS, 20.7 at TT, 19.7 at FF | 5b4d55a, r15 sign-off |
 | clock slew (TT) | at most 60 ps | 29.7 ps (8,423 register pins) | 5b4d55a, r15 sign-off |
 | clock gate CLK slew (TT) | at most 60 ps (own check) | 48.2 ps (93 gate pins) | 5b4d55a, r15, `scripts/gate_clock_slew.tcl` |
 | data slew | at most 320 ps | none over (worst 318.0 ps at SS) | 5b4d55a, r15 sign-off |
-| latency without bank contention | at most 13 cycles | 11 cycles | 5b4d55a, r15 sign-off, bench `latency` |
+| latency without bank contention | at most 13 cycles | 11 cycles, worst of the isolated descriptors of every kind | 5b4d55a, r15 sign-off, bench `latency` |
 | sustained rate, random flows | at least 850 keys per 1,000 cycles | 975 | 5b4d55a, r15 sign-off, bench `workload` |
 | rate on one flow | at least 250 keys per 1,000 cycles | 250 on lookup hits, which write back | 5b4d55a, r15 sign-off, bench `single_flow` |
 | instances | 100,000 at most (plan about 50,000) | 56,740 synthesized, 70,214 placed with taps, buffers and trees | 5b4d55a, r15 |
@@ -89,14 +89,13 @@ Closed:
 - The whole RTL at full size, one module per file. `scripts/equiv_rtl.sh` proves the one change after the freeze against the frozen units in CI.
 - The testbench with its sequential reference model. All ten runs pass in sign-off, on the RTL, the synthesized and the routed netlist.
 - The make-driven flow from synthesis to GDS with content-hash restarts: scan swap and stitch, the `scan_en` tree, the clock tree with the SRAM lead and the port register balance, repair at SS and FF in both modes after the tree and at global route, detailed route, the ECO in two rounds on extracted wires, the hold stage by threshold flavour, fill, extraction, the stream, and the hand-off views with their read-back checks.
-- Issue classes closed in sign-off: the `rtl` check, shift-mode hold from `scan_en`, data slew (r08), port skew (r09), setup, hold and clock slew (r11, r12, r13 and r15 from clean checkouts), and the static IR drop on both rails (r14, r15).
-- Clean uninterrupted `make signoff` runs from empty build folders: r09, r11, r13, r14, r15, r16 and r17, each recorded in runs/signoff.csv in its turn (the file now holds r17's figures, under `fkh` and `fkh_eco`).
-- Issue 26 with run r17: `frozen` names the six removed buffers and the fault `moved_bank_clock_buffer` fails it; both modes' constraints turn on the clear arc search and bound the fall of `rst_n` to `desc_ready` and `res_valid`; the hand-off SDC sets the search again, the Liberty read-back requires the arc within its bound (`liberty-reset-bad` shows it failing without the arc), and the own check `reset_paths` reports the path in both modes at SS, TT and FF (`reset-paths-bad` shows it failing without the search).
-- Issue 27: the interface, the specification, the integration notes and this file state the latency of work without a bank result (8 cycles), the latency behind contention, the single-flow rate of flows that write nothing (one key every three cycles), the ESP port bits, the window capacity (66 with the output buffer), the first ready edge after reset (the 260th), the stopped clock and the readback wait as the design behaves.
+- Closed in sign-off: the `rtl` check, shift-mode hold from `scan_en`, data slew (r08), port skew (r09), setup, hold and clock slew (r11, r12, r13 and r15 from clean checkouts), and the static IR drop on both rails (r14, r15).
+- Clean uninterrupted `make signoff` runs from empty build folders: r09, r11, r13, r14, r15, r16 and r17, each recorded in runs/signoff.csv in its turn (the file holds r17's figures, under `fkh` and `fkh_eco`).
+- The ECO's placement and the reset timing, run r17 (commit 777375d): `frozen` names the six removed buffers and the fault `moved_bank_clock_buffer` fails it; both modes' constraints turn on the clear arc search and bound the fall of `rst_n` to `desc_ready` and `res_valid`; the hand-off SDC sets the search again, the Liberty read-back requires the arc within its bound (`liberty-reset-bad` shows it failing without the arc), and the own check `reset_paths` reports the path in both modes at SS, TT and FF (`reset-paths-bad` shows it failing without the search).
 - Release 1.2 (tag `release-1.2`, commit 0e0c094) with run r16: SIGNOFF PASS of `fkh` and of `fkh_eco`, and every own check of both passing. The ECO:
   - `eco/key_sram_clock_gates.patch` gives each key SRAM port a clock gate on its access enable, which already carries the inverse of `scan_en`; `make eco-rtl` applies it to a copy of the frozen RTL in `build/eco/rtl`, and `make eco-synth` synthesizes that copy for sign-off's equivalence check.
   - `flow/eco_gates.tcl` removes the six leaf buffers that clocked only a key SRAM, feeds the twelve gates (ICGx3, chosen for arrival) from the net above, ties their test enables low, swaps one cell to SLVT for the read enables' setup, locks every start cell and legalizes the new ones. `flow/eco_gates_route.tcl` routes the touched nets until no router marker is left (any marker left must be among the router's own 216 on release 1.1's database, `flow/eco_base_markers.tcl`). Fill, the flow's final stage and the stream follow in `build/eco`.
-  - Review findings D1 to D3 each have their test or run in r16 (D3 again in r17, with the narrowed `frozen` table) and a row in `doc/design_review.rst`: D2 and D3 are met, D1 is met at FF with the shortfall at SS listed under Open.
+  - Review findings D1 to D3 each have their test or run (D1 and D2 in r16, D3 in r17) and a row in `doc/design_review.rst`: D2 and D3 are met, D1 is met at FF with the shortfall at SS listed under Open.
 - Release 1.1 (tag `release-1.1`, commit 5b4d55a) with run r15: SIGNOFF PASS, every own check passing, hold at FF 6.2 ps in both modes, the worst clock gate CLK slew 48.2 ps at TT. r16 rebuilt it from 0e0c094 with the same figures.
 - Release 1.0 (tag `release-1.0`, commit cf0969a) with run r13, a release with the listed VSS miss, not a signed-off release.
 - CI: sign-off's lock, design, bench, mutants and coverage; for release 1.2, the bench on the patched RTL, the scan clock count and its bad case, the four-state run, the configuration and the read-gate fault (sign-off's `faults`, from a copy of the configuration without `moved_bank_clock_buffer`, which needs the ECO's routed database and runs in `make signoff`), and the key SRAM idle check on its bad input; lint; the RTL equivalence proof and its bad case; the four-state check; the flow through global placement with its checks; `signoff run --early`; the floorplan and scan check; every own check against its bad input.
